@@ -51,9 +51,13 @@ clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $clock_
   -root_buf $clock_root_buffer {*}$tree_options
 
 # MACRO CLOCK BUFFERS
-# Each macro gets a buffer of its own at its clock pins, driven from the
-# tree a set number of levels above its read-data registers, where the net
-# has room under the fanout limit. The buffer joins the registers' fence.
+# Each macro gets a buffer of its own at its clock pins. The read-data
+# registers load through the wrapper's read clock gate, while the macro
+# takes the wrapper's clock ahead of that gate: the buffer is driven from
+# the net at the clock input of the gate with the most registers, or from a
+# buffer level above it where that net has no room under the fanout limit. The walk passes only through
+# buffers, so the tap stays on the same branch as the wrapper's own clock.
+# The buffer joins the registers' fence.
 proc read_registers {inst} {
   set registers {}
   foreach iterm [$inst getITerms] {
@@ -69,20 +73,36 @@ proc read_registers {inst} {
   }
   return $registers
 }
-proc driver_input {net} {
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      foreach input [[$iterm getInst] getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          return [$input getNet]
-        }
-      }
+      return [$iterm getInst]
     }
   }
   return {}
 }
+proc is_buffer {inst} {
+  return [string match *_buf_* [[$inst getMaster] getName]]
+}
 proc sink_count {net} {
   return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+}
+proc ungated_clock {net} {
+  global clock_gate_cell
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq {}} {
+      return {}
+    }
+    if {[[$driver getMaster] getName] eq $clock_gate_cell} {
+      return [[$driver findITerm CLK] getNet]
+    }
+    if {![is_buffer $driver]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
 }
 
 set buffer_master [$db findMaster $macro_clock_buffer]
@@ -93,27 +113,23 @@ foreach pair $macro_clocks {
   if {![llength $registers] || ![llength $pins]} {
     error "clock tree: macro [$inst getName] has no read-data registers or no clock pins"
   }
-  set leaf_count [dict create]
+  set nets [dict create]
   foreach register $registers {
-    dict incr leaf_count [[[$register findITerm CLK] getNet] getName]
-  }
-  set leaf [lindex [lsort -stride 2 -integer -index 1 -decreasing $leaf_count] 0]
-  set net [$block findNet $leaf]
-  for {set level 0} {$level < $macro_clock_levels} {incr level} {
-    set upper [driver_input $net]
-    if {$upper eq {}} {
-      break
+    set ungated [ungated_clock [[$register findITerm CLK] getNet]]
+    if {$ungated eq {}} {
+      error "clock tree: no read clock gate above register [$register getName] of macro [$inst getName]"
     }
-    set net $upper
+    dict incr nets [$ungated getName]
   }
+  set net [$block findNet [lindex [lsort -stride 2 -integer -index 1 -decreasing $nets] 0]]
   while {[sink_count $net] >= $clock_cluster_size} {
-    set upper [driver_input $net]
-    if {$upper eq {}} {
+    set driver [net_driver $net]
+    if {$driver eq {} || ![is_buffer $driver]} {
       error "clock tree: no net with room for the clock of macro [$inst getName]"
     }
-    set net $upper
+    set net [[$driver findITerm A] getNet]
   }
-  set x 0
+set x 0
   set y 0
   foreach iterm $pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
