@@ -127,9 +127,60 @@ while {$area < $group_area} {
   set area [expr {[tcl::mathop::+ {*}[lmap cell $group_cells {master_area $cell}]] + $ties * [master_area $tie_master]}]
 }
 
+# CLOCK LEAVES
+# A spare flop takes its clock from the nearest leaf of a clock tree that
+# has room under the fanout limit, so that it is clocked in every mode and
+# an ECO that uses it needs no new clock wiring. Its data and reset inputs
+# are tied low like every other spare input.
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clock getNet]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq {} || ![string match *_buf_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend leaves [list $x $y $net]
+}
+proc sink_count {net} {
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+}
+proc nearest_leaf {x y} {
+  global leaves clock_cluster_size
+  set best {}
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {($best eq {} || $distance < $best_distance) && [sink_count $net] < $clock_cluster_size} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    error "spares: no clock leaf with room near ($x, $y)"
+  }
+  return $best
+}
+
 # SPARE CELLS
-# Every input of a group is tied low, and outputs stay open.
+# Every input of a group is tied low, but for the flops' clocks, and
+# outputs stay open.
 set spares {}
+set clocked 0
 set tie_nets {}
 set group 0
 foreach site $sites {
@@ -143,7 +194,10 @@ foreach site $sites {
     $inst setPlacementStatus PLACED
     lappend spares $inst
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+      if {[$iterm getSigType] eq "CLOCK" || ([$master isSequential] && [[$iterm getMTerm] getName] eq "CLK")} {
+        $iterm connect [nearest_leaf {*}$location]
+        incr clocked
+      } elseif {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
         lappend inputs $iterm
       }
     }
@@ -204,6 +258,7 @@ set report [open $::env(REPORT) w]
 puts $report [format "spare_groups %d" [llength $sites]]
 puts $report [format "spare_cells %d" [llength $spares]]
 puts $report [format "spare_cells_per_group %d" [llength $group_cells]]
+puts $report [format "spare_clock_pins %d" $clocked]
 puts $report [format "spare_area_um2 %.1f" $spare_area]
 puts $report [format "spare_share_pct %.2f" [expr {100.0 * $spare_area / $cell_area}]]
 puts $report [format "spare_worst_reach_um %.1f" $worst]
