@@ -78,6 +78,26 @@ set_dont_touch $trees
 estimate_parasitics -placement
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
+
+# PORT BUFFERS
+# Every data port meets a buffer of its own, so that the integrator sees one
+# known input load and one known driver. Clock and constant ports are left
+# out. A net that joins a port to one buffer alone is kept as it is, so
+# that no later repair takes the buffer out again.
+buffer_ports -inputs -outputs
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+  if {[string match *_buf_* [$master getName]]} {
+    $net setDoNotTouch 1
+    incr port_nets
+  }
+}
+puts "place: $port_nets port nets kept with their buffers"
 repair_design
 set_case_analysis 0 $test_ports
 detailed_placement
