@@ -9,12 +9,13 @@ import klayout.db as db
 
 # Layer, fill shapes from the largest down, space between fill shapes and
 # space to other shapes, all in um. The kit asks 0.42 um from a fill shape
-# to other metal and at most 5 um of width (10 um on the top metals, with
-# 3 um of space). Metal2 and Metal3 carry the most routing, so they also take
-# narrow strips along their routing direction, which fit between the routes.
+# to other metal, and a fill shape's bounding box may be at most 5 um on
+# either side (10 um on the top metals, with 3 um of space). Metal2 and
+# Metal3 carry the most routing, so they also take narrow strips along their
+# routing direction, which fit between the routes.
 FILL = [
-    ("Metal2", 10, [(5.0, 20.0), (5.0, 5.0), (2.0, 2.0), (1.0, 1.0), (0.5, 2.0), (0.3, 1.5), (0.3, 0.8)], 0.3, 0.43),
-    ("Metal3", 30, [(20.0, 5.0), (5.0, 5.0), (2.0, 2.0), (1.0, 1.0), (2.0, 0.5), (1.5, 0.3), (0.8, 0.3)], 0.45, 0.43),
+    ("Metal2", 10, [(5.0, 5.0), (2.0, 2.0), (1.0, 1.0), (0.5, 2.0), (0.3, 1.5), (0.3, 0.8)], 0.3, 0.43),
+    ("Metal3", 30, [(5.0, 5.0), (2.0, 2.0), (1.0, 1.0), (2.0, 0.5), (1.5, 0.3), (0.8, 0.3)], 0.45, 0.43),
     ("Metal4", 50, [(5.0, 5.0), (2.0, 2.0), (1.0, 1.0)], 0.6, 0.5),
     ("Metal5", 67, [(5.0, 5.0), (2.0, 2.0), (1.0, 1.0)], 0.6, 0.5),
     ("TopMetal1", 126, [(10.0, 5.0)], 3.0, 3.5),
