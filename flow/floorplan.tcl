@@ -205,7 +205,7 @@ proc snap_down {value step origin} {
   return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
 }
 proc put_macro {inst x y orientation} {
-  global x0 y0 site_width row_height dbu pin_halo read_strip_rows report
+  global x0 y0 site_width row_height dbu pin_halo read_strip_rows well_keepout report
   set x [snap $x $site_width $x0]
   set y [snap $y $row_height $y0]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -223,6 +223,12 @@ proc put_macro {inst x y orientation} {
     set halo [list $x [expr {$y + $height + $strip}] [expr {$x + $width}] [expr {$y + $height + $pin_halo}]]
   }
   create_blockage -region $halo
+  # The macro's NWell reaches its side edges, so cells keep clear of them
+  # by more than the PWell width, down to the rows beyond its corners.
+  set low [expr {$y - $row_height}]
+  set high [expr {$y + $height + $row_height}]
+  create_blockage -region [list [expr {$x - $well_keepout}] $low $x $high]
+  create_blockage -region [list [expr {$x + $width}] $low [expr {$x + $width + $well_keepout}] $high]
   set region [odb::dbRegion_create [ord::get_db_block] "read_data.[$inst getName]"]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region {*}[lmap value $fence {expr {round($value * $dbu)}}]

@@ -64,7 +64,8 @@ set core_margin 10.0
 set pin_halo 40.0                       ;# in front of a macro's pin edge
 set read_strip_rows 4                   ;# fence for the read-data registers inside the halo
 set macro_spacing 10.0
-set label_channel 100.0                  ;# west of and between the labeler row's macros
+set well_keepout 2.0                    ;# beside a macro, over the 1.8 um PWell width (NW.b1)
+set label_channel 100.0                 ;# west of and between the labeler row's macros
 set axi_channel_min 60.0
 
 # Logic area of each band, by the top instance that holds it.
@@ -119,7 +120,6 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set macro_clock_buffer sg13g2_buf_8
-set macro_clock_levels 2                ;# levels above the read-data registers
 set hold_margin 0.1                     ;# the SRAMs' hold at the fast corner
 
 # SPARE CELLS
