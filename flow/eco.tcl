@@ -49,6 +49,8 @@ proc extract_routes {} {
 }
 extract_routes
 set failing [slack_table "before the ECO"]
+with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+puts $report "electrical violations before the ECO: [regexp -all {VIOLATED} $electrical]"
 
 # REPAIR
 # A clean database is written back as it was read. Otherwise decap and fill
@@ -58,6 +60,8 @@ if {$failing} {
   set cells_before [llength [$block getInsts]]
   clear_rows
   global_route -start_incremental
+  set electrical_margin 10
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
   repair_timing -setup
   repair_timing -hold
   detailed_placement

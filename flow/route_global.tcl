@@ -25,12 +25,16 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_report_file $::env(CONGESTION) -allow_congestion -verbose
 
-# TIMING REPAIR ON THE ROUTES
+# REPAIR ON THE ROUTES
 # Hold into the SRAMs reads worse on the routes than on the placement, so
-# both checks are repaired again before detailed routing.
+# both checks are repaired again before detailed routing. Slew and load are
+# repaired with a margin, because sign-off's extraction reads some nets
+# heavier than the estimate.
 estimate_parasitics -global_routing
 set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
+set electrical_margin 10
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
