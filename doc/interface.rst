@@ -172,7 +172,8 @@ All ports are active high unless the name ends in ``_n``.
      - out
      - 1
      - ``reg_clk``
-     - Interrupt, high while an enabled sticky status bit is set
+     - Interrupt, high while an enabled sticky status bit is set, and low
+       from the assertion of ``reg_rst_n`` until its release
    * - ``tdr_sel``
      - in
      - 1

@@ -44,10 +44,11 @@ runs.
        1 degree plate, two near-tied angle sets that need every forwarded
        vote, and a window whose last four points sit at the 1,024-point limit
    * - ``labels``
-     - labels
+     - labels, forwarding
      - merge chains within and across rows, combs, spiral, nested U shapes,
        staircase, more than 512 merges in a frame; a third frame whose free
-       list runs out right after merged labels return to it
+       list runs out right after merged labels return to it; then a root
+       looked up while its merge and the next box write-back are in flight
    * - ``exhaustion``
      - exhaustion
      - label overflow count and bit, more than 32 passing boxes with tied
@@ -70,7 +71,8 @@ runs.
    * - ``reset_reg``
      - single
      - ``reg_rst_n`` alone in four phases of an access after odd and even
-       access counts; no access repeated
+       access counts; no access repeated; ``reg_irq`` low from the moment
+       ``reg_rst_n`` falls, and high again after it while its bit is set
    * - ``reset_test``
      - single
      - ``trst_n`` in every phase of a BIST start and during a run
@@ -82,7 +84,7 @@ runs.
      - single
      - memory BIST of all 24 macros through the test data register; a start
        raised while enabled stays refused when the enable is cleared during
-       the handshake
+       the handshake; a start raised during a run gives a second run
 
 Results
 -------
@@ -103,8 +105,9 @@ Each figure names the commit it was run on.
        equivalent
      - ``4f5d3cc`` with the added tests
    * - Sign-off mutants, draw 2 (``--seed 2``)
-     - fails its bar: 23 of 30 caught (85% needed), 16 of 20 in control
-     - ``4f5d3cc`` with the added tests
+     - pass, 26 of 30 caught, 17 of 20 in control logic
+     - ``4f5d3cc`` with the tests of the ``forwarding`` case and the
+       stronger ``bist`` and ``reset_reg`` runs
    * - Sign-off coverage
      - pass, 98.7% of lines, 97.3% of branches
      - ``ea8c54a``
@@ -133,11 +136,19 @@ Of draw 1's three survivors, two (a read clock-gate enable stuck on, and the
 extractor macro's BIST write bit stuck on) change no output, because a macro
 output only changes on a read and a BIST read with the write bit on writes
 back the expected pattern; the third masks only a real memory fault. None of
-the three was proved by the check. Draw 2 leaves eleven survivors; six look
-equivalent by reading (an unused tag bit, a fail bit that a good memory never
-sets, resets of flops held at their reset values), and five (a window fit at
-the frame bottom, the start request as a one-cycle pulse, the extra
-background row after a frame) need further tests. The scan check simulates shift only, without
+the three was proved by the check. Draw 2 first left eleven survivors. Four of them are now caught: a stale
+box taken by the labeler's lookup while a merge moves the root (the
+``forwarding`` case in the ``labels`` run), the BIST start request as a
+one-cycle pulse (two mutants, caught by a second start held during a run in
+the ``bist`` run), and ``reg_irq`` left high after ``reg_rst_n`` asserts
+(the ``reset_reg`` run). Two are equivalent: the window fit at the frame
+bottom, where both forms give the same window (an induction proof of the
+filter window against the mutant), and the extra row start after a frame,
+which the next frame's start clears with every output unchanged in the
+labeler's unit bench. The other five look equivalent by reading (an unused
+tag bit, a fail bit that a good memory never sets, a free-list head written
+while the list is empty, resets of flops held at their reset values) and
+have no test. Draw 2 sits exactly at its bar of 26. The scan check simulates shift only, without
 timing; capture and shift timing are left to the timing analysis of the
 ``shift`` mode.
 

@@ -1,4 +1,5 @@
 import argparse
+import functools
 import math
 import sys
 from dataclasses import dataclass, field
@@ -614,9 +615,111 @@ def check_exhaustion(block):
         raise ValueError("exhaustion: the good candidates must not fail")
 
 
-CASE_BUILDERS = [case_workload, case_plates, case_axi, case_single, case_labels, case_exhaustion]
+# FORWARDED MERGE
+EDGE_STEP = 3                              # level step of a driven map column
+FORWARD_DENSITY = 128
+
+
+def drive_column(bits, threshold):
+    """Strong pixels (even, odd) by map row that give one map column its bits, or None.
+
+    A row of each parity is never left weak between two strong ones, because
+    the Sobel sum over three rows would make it strong.
+    """
+    @functools.lru_cache(maxsize=None)
+    def search(row, density, even, odd):
+        if row == len(bits):
+            return ()
+        for strong_even, strong_odd in ((0, 0), (1, 1), (1, 0), (0, 1)):
+            if (even == (1, 0) and strong_even) or (odd == (1, 0) and strong_odd):
+                continue
+            count = strong_even + strong_odd
+            value = 64 * count if row == 0 else density - (density >> 2) + 64 * count
+            if (value >= threshold) != bits[row]:
+                continue
+            rest = search(row + 1, value, (even[1], strong_even), (odd[1], strong_odd))
+            if rest is not None:
+                return ((strong_even, strong_odd),) + rest
+        return None
+
+    return search(0, 0, (0, 0), (0, 0))
+
+
+def map_image(bitmap, threshold):
+    """An image whose edge map, at gradient threshold 2 * EDGE_STEP, is the given bitmap.
+
+    Each image row holds two level walks, one on the odd and one on the even
+    pixels, that step up by EDGE_STEP at every map column whose even or odd
+    pixel is to be strong. A strong pixel then sees a gradient of 2 to 4
+    steps and every other pixel none.
+    """
+    rows, columns = bitmap.shape
+    even = np.zeros((rows + 2, columns), dtype=np.int64)
+    odd = np.zeros((rows + 2, columns), dtype=np.int64)
+    for column in range(columns):
+        drive = drive_column(tuple(bool(bit) for bit in bitmap[:, column]), threshold)
+        if drive is None:
+            raise ValueError(f"map column {column} cannot be drawn")
+        for row, (strong_even, strong_odd) in enumerate(drive):
+            even[row + 1, column] = strong_even
+            odd[row + 1, column] = strong_odd
+    image = np.zeros((rows + 2, 2 * columns), dtype=np.int64)
+    image[:, 1::2] = 20 + EDGE_STEP * np.cumsum(even, axis=1)
+    image[:, 0::2] = 20 + EDGE_STEP * (np.cumsum(odd, axis=1) - odd)
+    if image.max() > 255:
+        raise ValueError("too many driven map columns in a row")
+    image = image.astype(np.uint8)
+    if not np.array_equal(model.edge_map(image, 2 * EDGE_STEP, threshold), bitmap):
+        raise ValueError("the drawn image does not give the map")
+    return image
+
+
+def forwarding_frame():
+    """A merge whose root is looked up while the merge and the next write-back are in flight.
+
+    A bar at map column 4 takes label 1 and a comb to its right label 2. In
+    map row 7 a run from the bar ends on the comb's first tooth, so label 2
+    is merged into label 1, and the run's box is written back two cycles
+    later. A later tooth's lookup reads root 2 in the cycle of the merge, so
+    it must take the box from that write-back and not from the table. The
+    dot at column 1 sets the phase of the lookups against the row, and the
+    pixel under the sixth tooth carries the looked-up box into the
+    component.
+    """
+    bitmap = np.zeros((10, 32), dtype=bool)
+    bitmap[:, 4] = True
+    bitmap[4:6, 1] = True
+    bitmap[2:4, 6:21] = True
+    bitmap[2:6, 6:21:2] = True
+    bitmap[6, 4:7] = True
+    bitmap[6, 16] = True
+    return map_image(bitmap, FORWARD_DENSITY)
+
+
+def case_forwarding():
+    """The forwarded merge. The listed window answers an error at its first beat."""
+    stride = 64
+    frames = [Frame(model.MEMORY_BASE + 0x100, forwarding_frame())]
+    config = config_writes(2 * EDGE_STEP, FORWARD_DENSITY, (2, 40), (3, 10), (1, 255), (8, 1), 100)
+    case = Case("forwarding", stride, frames, standard_setup(frames, stride, config))
+    for candidate in run_case(case).frames[0].candidates:
+        address = frames[0].base + candidate.window_y * stride + candidate.window_x
+        case.errors.append((address, address + 7))
+    return case
+
+
+def check_forwarding(block):
+    """The bar and the comb come out as one box, which alone is listed."""
+    boxes = [(result.candidate.x0, result.candidate.y0, result.candidate.width, result.candidate.height)
+             for result in block.candidates]
+    if boxes != [(8, 1, 34, 10)]:
+        raise ValueError(f"forwarding: listed boxes {boxes}")
+
+
+CASE_BUILDERS = [case_workload, case_plates, case_axi, case_single, case_labels, case_exhaustion,
+                 case_forwarding]
 CASE_CHECKS = {"workload": check_workload, "plates": check_plates, "axi": check_axi, "single": check_single,
-               "labels": check_labels, "exhaustion": check_exhaustion}
+               "labels": check_labels, "exhaustion": check_exhaustion, "forwarding": check_forwarding}
 
 
 # CYCLE ESTIMATE

@@ -597,6 +597,14 @@ module spello_tb;
     end
   end
 
+  // reg_rst_n is asserted asynchronously in its own domain, so reg_irq falls with it and not at a reg_clk edge.
+  always @(negedge reg_rst_n) begin
+    #(0.5);
+    if (armed && !reg_rst_n && reg_irq !== 1'b0) begin
+      fail("reg_irq high 0.5 ns after reg_rst_n fell");
+    end
+  end
+
   // reg_ack is cleared through reg_clk's reset synchronizer, so it may stay high for two reg_clk edges.
   always @(posedge reg_clk) begin
     register_reset_edges <= (rst_n && reg_rst_n) ? 0 : register_reset_edges + 1;
@@ -989,6 +997,13 @@ module spello_tb;
     u_memory.configure(latency_min, latency_max, gaps, arready);
     u_plates.ready_percent = plate_ready_percent;
     run_case(name);
+  endtask
+
+  // The forwarding case shares the labels run, because the bench is held to twelve runs.
+  task automatic test_labels();
+    test_case_run("labels", 16, 16, 0, 100, 100);
+    load_case("forwarding");
+    run_case("forwarding");
   endtask
 
   // BACK-PRESSURE AND ABANDONMENT
@@ -1390,6 +1405,13 @@ module spello_tb;
     if (data[STATUS_AXI_ERROR] !== 1'b1) begin
       fail($sformatf("STATUS.axi_error was cleared again after reg_rst_n (STATUS %h)", data));
     end
+    expect_irq(1'b1, "STATUS.axi_error set and enabled before reg_rst_n");
+
+    // The monitor checks that reg_irq falls with reg_rst_n. It rises again because the bit is still set.
+    @(negedge reg_clk);
+    pulse_register_reset(REGISTER_RESET_NS);
+    repeat (4) @(posedge reg_clk);
+    expect_irq(1'b1, "STATUS.axi_error still set after reg_rst_n");
     reg_write(STATUS, 32'h1 << STATUS_AXI_ERROR);
     u_memory.all_errors = 1'b0;
     $display("reset_reg: W1C write cut during reg_ack, with an event during reg_rst_n, passed");
@@ -1492,6 +1514,7 @@ module spello_tb;
 
   // TEST DATA REGISTER AND MEMORY BIST
   localparam logic [4:0] CAPTURE_PATTERN = 5'b10110;
+  localparam int BIST_CYCLES = 10273;
 
   task automatic read_capture(output logic [31:0] word);
     u_tap.scan(32'h0, 1'b0, word);
@@ -1570,6 +1593,27 @@ module spello_tb;
     end
   endtask
 
+  // A start raised during a run is held by its handshake and gives a run of its own, so BIST stays active for
+  // at least a run's length after it.
+  task automatic expect_held_start();
+    logic [31:0] status;
+    longint raised;
+    bist_start();
+    raised = cycle;
+    reg_read(STATUS, status);
+    while (status[STATUS_BIST_ACTIVE]) begin
+      if (cycle > raised + 3 * BIST_CYCLES) begin
+        fail("BIST still active three run lengths after a start raised during a run");
+      end
+      repeat (200) @(posedge clk);
+      reg_read(STATUS, status);
+    end
+    if (cycle - raised < BIST_CYCLES - 1000) begin
+      fail($sformatf("BIST ended %0d cycles after a start raised during a run, within one run of %0d cycles",
+                     cycle - raised, BIST_CYCLES));
+    end
+  endtask
+
   task automatic test_bist();
     logic [31:0] word;
     load_case(small_case);
@@ -1590,10 +1634,12 @@ module spello_tb;
     if (word[2:0] !== 3'b000) begin
       fail($sformatf("capture %h during BIST, expected done, refused and pass clear", word));
     end
+    repeat (3000) @(posedge clk);
+    expect_held_start();
     bist_wait(40000, word);
     expect_pass(word, "BIST");
     expect_bist_active(1'b0, "after BIST");
-    $display("bist: refused start and a passing run at %0d cycles", cycle);
+    $display("bist: refused start, a start held through a run and a passing run at %0d cycles", cycle);
 
     // The frame path afterwards.
     run_case("after BIST");
@@ -1735,7 +1781,7 @@ module spello_tb;
     case (test_name)
       "workload": test_workload();
       "plates": test_case_run("plates", 1, 40, 25, 70, 85);
-      "labels": test_case_run("labels", 16, 16, 0, 100, 100);
+      "labels": test_labels();
       "exhaustion": test_case_run("exhaustion", 16, 16, 0, 100, 100);
       "axi": test_case_run("axi", 4, 24, 10, 100, 100);
       "backpressure": test_backpressure();
