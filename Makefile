@@ -113,6 +113,8 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream_gds.py flow/fill_gds.py
 CHECK_SPARES = python3 scripts/check_spares.py --lef $(CELL_LEFS) --settings flow/settings.tcl
 CHECK_DECAP = python3 scripts/check_decap.py --lef $(CELL_LEFS) --settings flow/settings.tcl
 CHECK_ROUTE = python3 scripts/check_route.py --report $(BUILD)/5_route.rpt --drc $(BUILD)/5_route_drc.rpt
+CHECK_CURRENT = python3 scripts/check_current.py --def $(BUILD)/6_final.def \
+  --lef $(TECH_LEF) $(filter $(KIT)/sg13g2_sram/%,$(CELL_LEFS))
 
 check-layout: $(BUILD)/6_final.gds
 	$(CHECK_SPARES) --def $(BUILD)/6_final.def
@@ -139,7 +141,8 @@ $(BUILD)/4_place.png: $(BUILD)/4_place.odb scripts/layout_picture.tcl
 # of the constraints on the stitched and placed DEF, the floorplan check, and
 # the checks of the route, the spare cells and the decap on the routed DEF.
 # An unrouted net fails the route check, and the router's violations are
-# listed.
+# listed. The routed netlist, the last of this flow, is then proved equal to
+# the RTL.
 CI_START := $(shell date +%s)
 ci-flow: $(BUILD)/4_place_timing.rpt $(BUILD)/5_groute.odb $(BUILD)/5_cts_timing.rpt $(BUILD)/5_route.odb
 	signoff run signoff/spello.toml --early $(BUILD)/4_place.def --out $(dir $(BUILD))signoff/early
@@ -148,7 +151,22 @@ ci-flow: $(BUILD)/4_place_timing.rpt $(BUILD)/5_groute.odb $(BUILD)/5_cts_timing
 	$(CHECK_SPARES) --def $(BUILD)/5_route.def
 	$(CHECK_DECAP) --def $(BUILD)/5_route.def
 	tail -n +2 signoff/power_sources.toml | cmp - $(BUILD)/power_sources.toml
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/5_route.v
 	@echo "ci-flow: $$(( $$(date +%s) - $(CI_START) )) s"
+
+# WHOLE SIGN-OFF
+# Every stage from the committed files to the filled GDS and the hand-off
+# views, the own checks and simulations, the proof of the final netlist, and
+# then the whole sign-off run, whose supply currents the current-density
+# check reads. It runs outside CI.
+SIGNOFF_OUT ?= $(dir $(BUILD))signoff/whole
+.PHONY: signoff
+signoff: $(BUILD)/6_final.gds views
+	$(MAKE) check check-layout simulations
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/6_final.v
+	signoff run signoff/spello.toml --out $(SIGNOFF_OUT); status=$$?; \
+	  $(CHECK_CURRENT) --currents $(SIGNOFF_OUT)/ir || status=1; \
+	  exit $$status
 
 # TESTS
 # The README's test command: the design description, the model's own checks
@@ -166,14 +184,25 @@ UNIT_BENCHES := \
   tests/unit/hough/hough.f:hough_tb \
   tests/unit/warp/warp.f:warp_tb
 
-SIGNOFF_TEST_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_TEST_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test unit-tests
-test: unit-tests
+.PHONY: test unit-tests current-check-case
+test: unit-tests current-check-case
 	python3 scripts/design_json.py --check
 	python3 model/test_model.py
 	python3 model/make_cases.py --check
 	signoff run signoff/spello.toml --only $(SIGNOFF_TEST_CHECKS) --out $(dir $(BUILD))signoff/test
+
+# The current-density check must fail on its bad case, a rail that carries
+# more than the allowed density, and for that reason alone.
+CURRENT_CASE := tests/cases/current
+current-check-case:
+	@out=$$(python3 scripts/check_current.py --currents $(CURRENT_CASE) --def $(CURRENT_CASE)/case.def \
+	  --lef $(CURRENT_CASE)/tech.lef); status=$$?; echo "$$out"; \
+	  if [ $$status -ne 1 ] || echo "$$out" | grep -q '^error:' \
+	    || [ "$$(echo "$$out" | tail -n 1)" != "current density: 1 layers over" ]; then \
+	    echo "current-check-case: the check did not fail on its bad case as it should"; exit 1; fi
+	@echo "current-check-case: the check fails on its bad case"
 
 # OWN SIMULATIONS
 # Scan shift and reset checks on the placed netlist and the RTL (tools/tools.mk).

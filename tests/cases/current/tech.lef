@@ -1,0 +1,22 @@
+VERSION 5.8 ;
+
+LAYER Metal1
+  TYPE ROUTING ;
+  DIRECTION HORIZONTAL ;
+  WIDTH 0.16 ;
+  DCCURRENTDENSITY AVERAGE 1 ;
+END Metal1
+
+LAYER Via1
+  TYPE CUT ;
+  DCCURRENTDENSITY AVERAGE 0.4 ;
+END Via1
+
+LAYER Metal2
+  TYPE ROUTING ;
+  DIRECTION VERTICAL ;
+  WIDTH 0.2 ;
+  DCCURRENTDENSITY AVERAGE 2 ;
+END Metal2
+
+END LIBRARY
