@@ -84,8 +84,8 @@ set pin_layer_vertical {Metal2 Metal4}
 
 # POWER GRID
 set rail_width 0.44
-set strap_width_topmetal1 4.0
-set strap_pitch_topmetal1 100.0         ;# VDD to VDD, VSS half a pitch over
+set strap_width_topmetal1 2.0
+set strap_pitch_topmetal1 40.0          ;# VDD to VDD, VSS half a pitch over
 set macro_strap_width 2.2
 set macro_strap_pitch 20.0
 set tap_rail_offset 40.0                ;# VSS TopMetal2 strap above the VDD strap
