@@ -169,11 +169,18 @@ define equivalence_check
 	  exit $$status
 endef
 
+# SPARE CELLS
+# Placed ahead of the tree, so that it clocks the spare flops too.
+$(BUILD)/4_spares.odb: $(BUILD)/4_spares.inputs
+	$(PNR_ENV) INPUT=$(BUILD)/4_place.odb OUTPUT=$@ REPORT=$(BUILD)/4_spares.rpt \
+	  $(PNR) $(PNR_FLAGS) -log $(BUILD)/4_spares.log flow/spares.tcl > /dev/null
+	cat $(BUILD)/4_spares.rpt
+
 # CLOCK TREES AND TIMING AFTER THEM
 # The tree builder spends skew on timing unless a limit bounds it.
 CLOCK_TREE_OPTIONS := -max_skew 0.2
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.inputs
-	$(PNR_ENV) INPUT=$(BUILD)/4_place.odb OUTPUT=$@ REPORT=$(BUILD)/5_cts.rpt CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)" \
+	$(PNR_ENV) INPUT=$(BUILD)/4_spares.odb OUTPUT=$@ REPORT=$(BUILD)/5_cts.rpt CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)" \
 	  $(PNR) $(PNR_FLAGS) -log $(BUILD)/5_cts.log flow/clock_tree.tcl > /dev/null
 	grep -v '^  ' $(BUILD)/5_cts.rpt
 
@@ -186,14 +193,10 @@ $(BUILD)/5_cts_timing.rpt: $(BUILD)/5_cts_timing.inputs
 	cat $(foreach mode,$(MODES),$(BUILD)/5_cts_timing_$(mode).rpt) > $@
 	grep -v '^  ' $@
 
-# SPARE CELLS, GLOBAL ROUTE AND ANTENNAS, DECAP
-$(BUILD)/5_spares.odb: $(BUILD)/5_spares.inputs
-	$(PNR_ENV) INPUT=$(BUILD)/5_cts.odb OUTPUT=$@ REPORT=$(BUILD)/5_spares.rpt \
-	  $(PNR) $(PNR_FLAGS) -log $(BUILD)/5_spares.log flow/spares.tcl > /dev/null
-	cat $(BUILD)/5_spares.rpt
+# GLOBAL ROUTE AND ANTENNAS, DECAP
 
 $(BUILD)/5_grt.odb: $(BUILD)/5_grt.inputs
-	$(PNR_ENV) INPUT=$(BUILD)/5_spares.odb OUTPUT=$@ REPORT=$(BUILD)/5_grt.rpt \
+	$(PNR_ENV) INPUT=$(BUILD)/5_cts.odb OUTPUT=$@ REPORT=$(BUILD)/5_grt.rpt \
 	  CONGESTION=$(BUILD)/5_grt_congestion.rpt \
 	  $(PNR) $(PNR_FLAGS) -log $(BUILD)/5_grt.log flow/route_global.tcl > /dev/null
 	sed -n '/Final congestion report/,/^Total/p' $(BUILD)/5_grt.log | head -10 >> $(BUILD)/5_grt.rpt
