@@ -26,7 +26,7 @@ timing: $(BUILD)/4_place_timing.rpt
 groute: $(BUILD)/5_groute.odb
 cts: $(BUILD)/5_cts.odb
 cts-timing: $(BUILD)/5_cts_timing.rpt
-spares: $(BUILD)/5_spares.odb
+spares: $(BUILD)/4_spares.odb
 grt: $(BUILD)/5_grt.odb
 decap: $(BUILD)/5_decap.odb
 route: $(BUILD)/5_route.odb
@@ -62,13 +62,13 @@ $(BUILD)/4_place_timing.inputs: $(BUILD)/4_place.odb $(SDC_FILES) flow/timing.tc
 	$(checksum)
 $(BUILD)/5_groute.inputs: $(BUILD)/4_place.odb $(SDC_FILES) flow/global_route.tcl flow/settings.tcl FORCE
 	$(checksum)
-$(BUILD)/5_cts.inputs: $(BUILD)/4_place.odb $(SDC_FILES) flow/clock_tree.tcl flow/settings.tcl FORCE
+$(BUILD)/4_spares.inputs: $(BUILD)/4_place.odb flow/spares.tcl flow/settings.tcl FORCE
+	$(checksum)
+$(BUILD)/5_cts.inputs: $(BUILD)/4_spares.odb $(SDC_FILES) flow/clock_tree.tcl flow/settings.tcl FORCE
 	$(checksum)
 $(BUILD)/5_cts_timing.inputs: $(BUILD)/5_cts.odb $(SDC_FILES) flow/timing.tcl flow/settings.tcl FORCE
 	$(checksum)
-$(BUILD)/5_spares.inputs: $(BUILD)/5_cts.odb flow/spares.tcl flow/settings.tcl FORCE
-	$(checksum)
-$(BUILD)/5_grt.inputs: $(BUILD)/5_spares.odb $(SDC_FILES) flow/route_global.tcl flow/settings.tcl FORCE
+$(BUILD)/5_grt.inputs: $(BUILD)/5_cts.odb $(SDC_FILES) flow/route_global.tcl flow/settings.tcl FORCE
 	$(checksum)
 $(BUILD)/5_decap.inputs: $(BUILD)/5_grt.odb flow/decap.tcl flow/row_fill.tcl flow/settings.tcl FORCE
 	$(checksum)

@@ -127,12 +127,12 @@ while {$area < $group_area} {
   set area [expr {[tcl::mathop::+ {*}[lmap cell $group_cells {master_area $cell}]] + $ties * [master_area $tie_master]}]
 }
 
-# CLOCK LEAVES
-# A spare flop takes its clock from the nearest leaf of a clock tree that
-# has room under the fanout limit, so that it is clocked in every mode and
-# an ECO that uses it needs no new clock wiring. Its data and reset inputs
-# are tied low like every other spare input.
-set leaves {}
+# CLOCK NETS
+# A spare flop takes the ungated clock of the nearest flop, so that the tree
+# built after this stage reaches it in every mode and an ECO that uses it
+# needs no new clock wiring. Its data and reset inputs are tied low like
+# every other spare input.
+set clock_sinks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} {
@@ -143,35 +143,31 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [$clock getNet]
-  set driver {}
+  set gated 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} {
+      set gated 1
     }
   }
-  if {$driver eq {} || ![string match *_buf_* [[$driver getMaster] getName]]} {
-    continue
+  if {!$gated} {
+    lassign [$inst getLocation] x y
+    lappend clock_sinks [list $x $y $net]
   }
-  lassign [$inst getLocation] x y
-  lappend leaves [list $x $y $net]
 }
-proc sink_count {net} {
-  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-}
-proc nearest_leaf {x y} {
-  global leaves clock_cluster_size
+proc nearest_clock {x y} {
+  global clock_sinks
   set best {}
   set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf leaf_x leaf_y net
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {($best eq {} || $distance < $best_distance) && [sink_count $net] < $clock_cluster_size} {
+  foreach sink $clock_sinks {
+    lassign $sink sink_x sink_y net
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best eq {} || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
   if {$best eq {}} {
-    error "spares: no clock leaf with room near ($x, $y)"
+    error "spares: no ungated clock near ($x, $y)"
   }
   return $best
 }
@@ -195,7 +191,7 @@ foreach site $sites {
     lappend spares $inst
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] eq "CLOCK" || ([$master isSequential] && [[$iterm getMTerm] getName] eq "CLK")} {
-        $iterm connect [nearest_leaf {*}$location]
+        $iterm connect [nearest_clock {*}$location]
         incr clocked
       } elseif {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
         lappend inputs $iterm
