@@ -32,7 +32,7 @@ proc slack_table {label} {
       set setup [sta::worst_slack -max -scene $scene]
       set hold [sta::worst_slack -min -scene $scene]
       puts $report [format "  %-12s setup %8.3f hold %8.3f" $scene $setup $hold]
-      if {$setup < $::setup_margin || $hold < 0} {
+      if {$setup < $::eco_setup_margin || $hold < $::eco_hold_margin} {
         set failing 1
       }
     }
@@ -41,9 +41,10 @@ proc slack_table {label} {
 }
 
 # TIMING ON THE EXTRACTED ROUTES
-# Setup is repaired to a margin, because sign-off's extraction and timer
-# read a few tens of picoseconds apart from the flow's.
-set setup_margin 0.05
+# Setup and hold are repaired to margins, because sign-off's extraction
+# and timer read a few tens of picoseconds apart from the flow's.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03
 proc extract_routes {} {
   global extraction_rules
   extract_parasitics -ext_model_file $extraction_rules
@@ -65,8 +66,8 @@ if {$failing} {
   global_route -start_incremental
   set electrical_margin 10
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   check_placement -verbose
   fill_rows $decap_cells $fill_cells
