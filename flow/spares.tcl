@@ -77,9 +77,12 @@ foreach flop $flops {
   }
   lappend reach $nearest
 }
+# Groups are placed for a reach short of the limit, because the flops still
+# move when the clock tree and its repair are legalized.
+set reach_margin 15.0
 while 1 {
   set farthest -1
-  set farthest_distance $spare_reach
+  set farthest_distance [expr {$spare_reach - $reach_margin}]
   set index 0
   foreach distance $reach {
     if {$distance > $farthest_distance} {
