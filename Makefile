@@ -131,10 +131,15 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(BUILD)/4_place.def 
 check: $(BUILD)/4_place.odb
 	$(CHECK_FLOORPLAN)
 
-picture: $(BUILD)/4_place.png
+picture: $(BUILD)/4_place.png $(BUILD)/6_final.png
 $(BUILD)/4_place.png: $(BUILD)/4_place.odb scripts/layout_picture.tcl
 	env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow DEF=$(BUILD)/4_place.def IMAGE=$@ \
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/4_place_picture.log 2>&1
+
+# The routed picture shows the Metal4 and Metal5 signal routes.
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb scripts/layout_picture.tcl
+	env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow DEF=$(BUILD)/6_final.def IMAGE=$@ LAYERS="Metal4 Metal5" \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/6_final_picture.log 2>&1
 
 # CONTINUOUS INTEGRATION
 # The whole flow at full size up to detailed route, then the early sign-off
