@@ -64,7 +64,7 @@ set core_margin 10.0
 set pin_halo 40.0                       ;# in front of a macro's pin edge
 set read_strip_rows 4                   ;# fence for the read-data registers inside the halo
 set macro_spacing 10.0
-set well_keepout 2.0                    ;# beside a macro, over the 1.8 um PWell width (NW.b1)
+set well_keepout 2.5                    ;# beside a macro: 1.8 um of PWell (NW.b1) and the cells' 0.24 um of NWell
 set label_channel 100.0                 ;# west of and between the labeler row's macros
 set axi_channel_min 60.0
 
