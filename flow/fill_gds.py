@@ -21,6 +21,10 @@ FILL = [
     ("TopMetal1", 126, [(10.0, 5.0)], 3.0, 3.5),
     ("TopMetal2", 134, [(5.0, 10.0)], 3.0, 3.5),
 ]
+# The top metals' gaps between the 40 um grid's straps are barely wider
+# than one fill shape with its space, so there each free polygon gets a
+# fill pattern aligned to its own corner rather than to the tile's grid.
+ALIGNED_TO_POLYGON = ("TopMetal1", "TopMetal2")
 DRAWN_DATATYPES = (0, 2)
 FILL_DATATYPE = 22
 
@@ -30,7 +34,7 @@ LAYOUT = None
 def tile_fill(job):
     """Arrays of fill shapes of one layer in one tile, as (size index, origin,
     steps and counts), in database units."""
-    number, sizes, space, keep, box, keepouts = job
+    number, sizes, space, keep, box, keepouts, aligned = job
     dbu = LAYOUT.dbu
     top = LAYOUT.top_cell()
     tile = db.Box(*box)
@@ -55,7 +59,8 @@ def tile_fill(job):
         cell.shapes(scratch.layer(1, 0)).insert(shape)
         target = scratch.create_cell(f"target_{size_index}")
         footprint = shape.enlarged(db.Vector(half, half))
-        target.fill_region(free, cell.cell_index(), footprint, db.Point(tile.left + half, tile.bottom + half))
+        origin = None if aligned else db.Point(tile.left + half, tile.bottom + half)
+        target.fill_region(free, cell.cell_index(), footprint, origin)
         used = db.Region()
         for instance in target.each_inst():
             array = instance.cell_inst
@@ -109,7 +114,7 @@ def main():
         for x in range(chip.left, chip.right, tile):
             for y in range(chip.bottom, chip.top, tile):
                 box = (x, y, min(chip.right, x + tile), min(chip.top, y + tile))
-                jobs.append((number, sizes, space, keep, box, keepouts.get(name, [])))
+                jobs.append((number, sizes, space, keep, box, keepouts.get(name, []), name in ALIGNED_TO_POLYGON))
 
     # FILL
     # The workers share the layout read above, and the fill shapes go into
