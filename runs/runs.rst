@@ -59,3 +59,13 @@ otherwise.
      - 0 router violations
      - die 6.956
      - 004_back_end_and_signoff.rst
+   * - 005
+     - ``320dd6e`` (RTL ``4f5d3cc``)
+     - filled GDS, views, whole sign-off (28 of 29 checks pass)
+     - +0.351 after the ECO (sign-off +0.408)
+     - 0
+     - +0.031 (sign-off +0.076)
+     - 655 edges at global route
+     - 0 router violations, 2 kit DRC faults
+     - die 6.956
+     - 005_signoff_fixes.rst
