@@ -106,6 +106,12 @@ Halos and keep-outs
 - Macros side by side are 10 um apart, and the gaps between them, the
   labeler row's channels and the 10 um strip between the labeler row and the
   lower lane row are hard blockages.
+- Every SRAM's NWell runs out to its side edges, so a 2.5 um hard blockage
+  lies along both sides of each macro, from one row below it to one row
+  above. A cell's NWell reaches 0.24 um past its edge, so a cell closer than
+  2.04 um leaves less than the kit's 1.8 um PWell width (NW.b1). Runs 004
+  and 005 kept one marker, a tie cell 2.03 um east of the labeler's
+  equivalence macro (1.79 um of PWell), the second with a 2 um blockage.
 
 Pins
 ----
@@ -137,14 +143,26 @@ Power grid
 
 - Metal1 rails follow the rows and connect to the TopMetal1 straps by via
   stacks.
-- TopMetal1 straps run upright, 4 um wide, with a VDD strap every 100 um and
-  the VSS strap half a pitch from it. They are the block's supply pins.
+- TopMetal1 straps run upright, 2 um wide, with a VDD strap every 40 um and
+  the VSS strap half a pitch from it. They are the block's supply pins. At a
+  100 um pitch (4 um straps) the Metal1 rails read 1.40 mA/um at 1.25 times
+  the workload's current, twice the 70% of the 1 mA/um limit (run 004's
+  layout), and the pitch was cut to 40 um. That brought the worst rail to
+  1.24 mA/um only (run 005), because the worst segments lie beside the
+  supply taps: a strap without a tap reaches the taps through the Metal1
+  rails, as the rows have no horizontal Metal5 straps. The current density
+  stays open until the rows get Metal5 straps over rails of their own net
+  (see below).
 - Over each SRAM a macro grid runs Metal5 straps across the Metal4 supply
   pins (``VDD!``, ``VDDARRAY!`` to VDD and ``VSS!`` to VSS), 2.2 um wide at a
   pitch of 20 um, joined to TopMetal1.
 - The rows get no Metal5 straps. Straps there blocked the rails' via stacks
   to TopMetal1 along whole rows (PDN-0179), so Metal5 carries supply only
-  across the SRAMs.
+  across the SRAMs. The plan's horizontal Metal5 straps are therefore
+  missing, and the current between straps runs in the Metal1 rails, which
+  the current-density check finds over its limit next to the taps. Narrow
+  Metal5 straps laid exactly over rails of their own net would leave the
+  other net's stacks free.
 
 The technology LEF is the one of the flow scripts' IHP platform, which
 sign-off also reads. The kit's own LEF names the TopVia1 rule of the straps
@@ -165,10 +183,10 @@ sign-off.
      - x
      - y
    * - VDD
-     - 585.08, 1,685.08, 2,785.08
+     - 560.08, 1,680.08, 2,760.08
      - 522.585 and 1,567.755
    * - VSS
-     - 635.08, 1,735.08, 2,835.08
+     - 580.08, 1,700.08, 2,780.08
      - 562.585 and 1,607.755
 
 Placement
@@ -183,15 +201,18 @@ After stitching, ``flow/place.tcl`` runs these steps:
 
 1. The read-data registers are put back at their DOUT pins.
 2. Reset trees are built (next section).
-3. ``repair_design`` fixes slew, capacitance and the fanout limit of 8 from
+3. Every data port gets a buffer of its own (clock and constant ports
+   aside), and each net that joins a port to its buffer alone is marked
+   dont_touch, so later repair keeps the buffer.
+4. ``repair_design`` fixes slew, capacitance and the fanout limit of 8 from
    the Liberty files. The scan enable and reset trees are dont_touch, and
    ``scan_en`` and ``test_mode`` are freed from case analysis for this step,
    so that the nets that they hold constant in func are repaired for scan
    test too.
-4. The cells are legalized, and ``repair_timing`` repairs setup at the slow
+5. The cells are legalized, and ``repair_timing`` repairs setup at the slow
    corner on the placement's wire estimate. Hold is left to the clock tree
    stage, because the clocks are still ideal.
-5. The cells are legalized again and mirrored for wire length.
+6. The cells are legalized again and mirrored for wire length.
 
 Reset trees
 -----------
@@ -356,14 +377,14 @@ here).
      - Script
      - Checkpoint
      - Time (s)
+   * - ``spares``
+     - ``spares.tcl``
+     - ``4_spares.odb``
+     - 1
    * - ``cts``
      - ``clock_tree.tcl``
      - ``5_cts.odb``
      - 115
-   * - ``spares``
-     - ``spares.tcl``
-     - ``5_spares.odb``
-     - 1
    * - ``grt``
      - ``route_global.tcl``
      - ``5_grt.odb``
@@ -411,14 +432,17 @@ trees, so in scan shift ``tck`` reaches every flop through the same tree as
 An SRAM's clock-to-output takes most of the period, so its clock must not
 reach it later than its read-data registers. The SRAMs' clock pins are
 taken off the clock before the tree is built. Afterwards each macro gets a
-``buf_8`` of its own at its clock pins, in its read-data fence, driven from
-the tree two levels above the leaf that clocks most of its read-data
-registers, or higher where that net has no room under the fanout limit. The
-stage stops with an error if any macro's clock arrives later than its
-earliest read-data register, and ``build/spello/5_cts.rpt`` lists both
-arrivals for every macro. In the back-end run each macro's clock arrives
-24 to 181 ps before its earliest read-data register at the slow corner, the
-lanes' SRAMs 24 to 69 ps before.
+``buf_8`` of its own at its clock pins, in its read-data fence. The
+read-data registers load through the wrapper's read clock gate, while the
+macro takes the wrapper's clock ahead of that gate, so the buffer is driven
+from the net at the gate's clock input (the gate with the most registers,
+where a wrapper has two), or from a buffer level above it where that net
+has no room under the fanout limit. The walk up the tree passes only
+through buffers. The stage stops with an error if any macro's clock arrives
+later than its earliest read-data register, and ``build/spello/5_cts.rpt``
+lists both arrivals for every macro. After the tree each macro's clock
+arrives about 0.5 to 0.6 ns before its read-data registers at the slow
+corner.
 
 Once the tree is built, the constraints of all three modes are read again,
 each with a slow and a fast scene, so that setup and hold repair see scan
@@ -429,15 +453,20 @@ are legalized again.
 Spare cells
 ~~~~~~~~~~~
 
-Spare groups are placed after the tree. The flops are binned on a 250 um
+Spare groups are placed after placement and ahead of the tree, so that the
+tree clocks the spare flops too. The flops are binned on a 250 um
 grid, and each bin gets a group at the flop nearest the middle of its flops,
-so every group lands in a row. Flops still more than 200 um from every group
-then get a group at their own place, the farthest first. Each group takes
+so every group lands in a row. Flops still more than 185 um from every group
+then get a group at their own place, the farthest first. The 15 um short of
+the 200 um limit cover the moves of the tree's legalization, which took one
+flop to 201.3 um when groups were placed for 200 um. Each group takes
 the cells of the set in ``settings.tcl`` in turn (a scan flop, ``nand2``,
 ``nor2``, ``inv_4``, ``mux2``, ``buf_4``, ``a21oi``, ``xor2``) until it holds
-its part of 1.5% of the cell area. Every input is tied low through a
-``tielo`` for each 8 inputs, so the fanout limit holds, and the spares and
-their tie nets are dont_touch.
+its part of 1.5% of the cell area. A spare flop's clock pin joins the
+ungated clock of the nearest flop, so it is clocked in every mode and an
+ECO that uses it needs no clock wiring. Every other input is tied low
+through a ``tielo`` for each 8 inputs, so the fanout limit holds, and the
+spares and their tie nets are dont_touch.
 
 Global route and antennas
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -445,7 +474,9 @@ Global route and antennas
 The global route uses the layer adjustments of the placement's route. On
 the routes hold into the SRAMs reads worse than on the placement (-0.23 ns
 in the first trial), so setup and hold are repaired again, with incremental
-global routing around the repair. Antennas are then repaired with
+global routing around the repair. Slew and capacitance are repaired first
+with a 10% margin, because sign-off's extraction read one repair buffer at
+308.7 fF against its 300 fF limit where the flow's own read none. Antennas are then repaired with
 ``sg13g2_antennanp`` diodes at a ratio margin of 30%.
 
 Decap and fill cells
@@ -464,33 +495,36 @@ Detailed route and ECO
 Signals are routed on Metal1 to Metal5 on 8 threads whatever ``THREADS``
 is, because the router's result depends on its thread count. The routes are
 extracted with the platform's rules into ``5_route.spef``. The ECO reads
-the extracted routes, and if any scene misses setup or hold it takes out
-the decap and fill cells, repairs setup and hold, legalizes, puts the decap
-and fill back and routes the touched nets again. A clean database is
+the extracted routes, and if any scene has less than 50 ps of setup or
+30 ps of hold slack it takes out the decap and fill cells, repairs slew and
+load, then setup and hold to those margins, legalizes, puts the decap and
+fill back and routes the touched nets again. The margins cover the few tens
+of picoseconds by which sign-off's extraction and timer read apart from the
+flow's. A clean database is
 written back as it was read (checked on the back-end run's own
 ``6_eco.odb``, which came back with no cell added).
 
-.. list-table:: Results of the back-end run
+.. list-table:: Results of the back-end run (run 005)
    :header-rows: 1
 
    * - Item
      - Value
    * - Clock buffers (including the 24 macro clock buffers)
-     - 3,458
+     - 5,098
    * - Cells added by repair after the tree / on the global routes / by the ECO
-     - 4,368 / 2,555 / 106
+     - 3,443 / 1,862 / 77
    * - Global route overflow (gcell edges, Metal1 to Metal5)
-     - 121, 550, 84, 96, 20 (total 871)
+     - 91, 431, 11, 122, 0 (total 655)
    * - Antenna violations on the global routes, diodes
-     - 7, 20
+     - 0, 0
    * - Spare groups, cells, share of cell area, farthest flop
-     - 111, 1,776, 1.51%, 194.9 um
+     - 114, 1,710, 1.49%, 180.5 um
    * - Empty sites, share taken by decap
-     - 975,013, 92.4%
+     - 985,933, 92.6%
    * - Router violations, unrouted nets, antenna violations
      - 0, 0, 0
 
-.. list-table:: Worst slack by mode (ns, slow corner for setup, fast for hold)
+.. list-table:: Worst slack by mode, run 005 (ns, slow corner for setup, fast for hold)
    :header-rows: 1
 
    * - Mode
@@ -499,33 +533,31 @@ written back as it was read (checked on the back-end run's own
      - After detailed route
      - After the ECO
    * - func and mbist, setup
-     - 0.062
-     - -0.013
-     - -0.370
-     - 0.050
+     - 0.029
+     - 0.322
+     - 0.351
+     - 0.351
    * - func and mbist, hold
      - 0.100
      - 0.092
-     - 0.051
-     - 0.063
+     - 0.066
+     - 0.074
    * - shift, setup
-     - 16.257
-     - 16.689
-     - 16.848
-     - 16.832
+     - 19.830
+     - 20.549
+     - 20.779
+     - 20.756
    * - shift, hold
      - 0.100
      - 0.092
-     - -0.021
-     - 0.025
+     - -0.012
+     - 0.031
 
-The setup misses after detailed routing are four paths of lane 11, whose
-logic sits at the east end of the lower lane row. That is where the global
-route overflows: 85% of the overflowing gcells lie in the 65 um between the
-row's east end and the core edge (x 3,200 um and up, y 900 to 1,100 um),
-mostly vertical on Metal2. The router still converges there without a
-violation, but the detours cost the lane's paths up to 0.4 ns, which the
-ECO wins back.
+In run 004 the setup misses after detailed routing were four paths of lane
+11, at the east end of the lower lane row, where the global route
+overflowed most (871 edges). With the 40 um grid and the spare cells placed
+ahead of the tree, run 005 routed with 655 overflow edges and no setup miss;
+the ECO added hold buffers only.
 
 Fill and GDS
 ~~~~~~~~~~~~
@@ -536,14 +568,19 @@ from the kit's cell and SRAM GDS files. Pins land on datatype 2 and their
 labels on datatype 25, as the map gives them. ``flow/fill_gds.py`` then adds
 metal fill to the GDS alone, in tiles of 200 um on 4 processes. Each tile
 takes the largest fill shapes that fit first and smaller ones in what is
-left. Fill keeps 0.43 to 0.5 um from other metal on Metal2 to Metal5
+left, no shape over 5 um on a side below the top metals (the kit's filler
+rule bounds the box, and 5 x 20 um strips broke it in run 004). On the top
+metals each free gap gets a fill pattern aligned to its own corner, because
+the gaps between the 40 um grid's straps are barely wider than one shape
+with its space, and a tile-aligned pattern missed them (TopMetal1 at 13.2%
+in run 005). Fill keeps 0.43 to 0.5 um from other metal on Metal2 to Metal5
 (0.42 um is the rule) and 3.5 um on the top metals (3 um). The chip grid's
 TopMetal2 straps cross the block at the rows of the supply taps, so a band
 of 15 um each side of those rows takes no TopMetal2 fill. Activ and GatPoly
 need no fill, since the decap and fill cells already bring them above the
 rules.
 
-.. list-table:: Densities of 6_final.gds in the back-end run (window: 800 x 800 um, step 400 um)
+.. list-table:: Densities of 6_final.gds in run 004 (window: 800 x 800 um, step 400 um)
    :header-rows: 1
 
    * - Layer

@@ -494,3 +494,13 @@ ARESETn, and the interconnect port and the plate receiver are reset with it.
      - memory BIST
      - as ``func``
      - BIST enable at 1 at the macros' ``*_BIST_EN`` pins
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``4f5d3cc``, the last to change ``rtl/``. The
+whole sign-off runs on the routed and filled layout (runs 004 and 005)
+called for no change to it: their misses were all in the back-end scripts.
+From the freeze on, an RTL change needs a reason from a report, a review or
+a failing test, and is listed here with that reason and its commit. No
+change has been made since.

@@ -99,38 +99,45 @@ Each figure names the commit it was run on.
      - Commit
    * - Sign-off bench (Verilator), 12 runs
      - pass; ``candidate_cycles`` 12,154, ``pixel_stall_cycles`` 0
-     - ``ea8c54a``
+     - run 005 (``320dd6e``)
    * - Sign-off mutants, draw 1
      - pass, 27 of 30 caught, 20 of 20 in control logic; 2 more proved
        equivalent
-     - ``4f5d3cc`` with the added tests
+     - run 005
    * - Sign-off mutants, draw 2 (``--seed 2``)
      - pass, 26 of 30 caught, 17 of 20 in control logic
      - ``4f5d3cc`` with the tests of the ``forwarding`` case and the
        stronger ``bist`` and ``reset_reg`` runs
    * - Sign-off coverage
-     - pass, 98.7% of lines, 97.3% of branches
-     - ``ea8c54a``
-   * - Sign-off gate simulation, synthesized and placed netlists
+     - pass, 98.7% of lines, 97.5% of branches
+     - run 005
+   * - Sign-off gate simulation, synthesized and final netlists
      - pass, 24 of 24 items
-     - netlists of run 003 (``139d975``), bench of ``b989c73``
-   * - Sign-off structure and crossings, placed netlist
+     - run 005
+   * - Sign-off structure and crossings, final netlist
      - pass
-     - netlist of run 003, configuration of ``b989c73``
-   * - Sign-off equivalence (synthesized against placed netlist) and RTL
-       against the placed netlist
-     - pass; 689 of 64,235 compare points of the RTL comparison (the lanes'
-       split multiplies) rest on 20,000 random cycles, not on a proof
-     - placed design of ``4f5d3cc``
+     - run 005
+   * - Sign-off equivalence (synthesized against final netlist) and RTL
+       against the final netlist
+     - pass; 1,192 of 19,522 registers' next states of the RTL comparison
+       rest on 64 random runs of 20,000 cycles, not on a proof
+     - run 005
+   * - eqcheck of the routed netlist (``make equiv``, also in CI)
+     - EQUIVALENT, 6,018 of 6,018 compare points
+     - run 005's build
    * - Unit benches (``make unit-tests``)
      - 10 of 10 pass
-     - ``b989c73``
+     - ``424ae59``
    * - Scan shift simulation (``make scan-sim``)
      - all 16 chains shift with their exact length and order
-     - placed netlist of ``b989c73``
+     - placed netlist of run 005's flow
    * - Reset X check (``make xsim``, ``make xsim-netlist``)
      - 14 control outputs known for 600 cycles after reset, RTL and netlist
-     - ``b989c73``
+     - placed netlist of run 005's flow
+   * - Supply current density (``scripts/check_current.py``)
+     - fails: Metal1 1.84 and TopVia1 2.34 times the allowed density beside
+       the supply taps
+     - run 005
 
 Of draw 1's three survivors, two (a read clock-gate enable stuck on, and the
 extractor macro's BIST write bit stuck on) change no output, because a macro
@@ -166,3 +173,11 @@ reset for its minimum length with the clocks running and requires every
 control output to be 0 or 1 from 200 ns after the last release. Both checks
 were seen to fail on a cut, swapped or bypassed scan connection and on a
 control flop without reset.
+
+The current-density check reads the supply current files of sign-off's IR
+drop run with the final DEF and the LEF limits. Each grid segment is held
+to the width of the supply wire it lies on, and each via row to the cuts of
+its via, at 1.25 times the workload's current against 70% of the DC limit.
+A segment on no supply wire, an unknown layer or an unreadable line fails
+it. ``make test`` runs it on a small hand-written case whose rail is over
+the limit, and passes only if the check fails there for that reason.
