@@ -112,7 +112,8 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream_gds.py flow/fill_gds.py
 # filled GDS.
 CHECK_SPARES = python3 scripts/check_spares.py --lef $(CELL_LEFS) --settings flow/settings.tcl
 CHECK_DECAP = python3 scripts/check_decap.py --lef $(CELL_LEFS) --settings flow/settings.tcl
-CHECK_ROUTE = python3 scripts/check_route.py --report $(BUILD)/5_route.rpt --drc $(BUILD)/5_route_drc.rpt
+CHECK_ROUTE = python3 scripts/check_route.py --report $(BUILD)/6_final.rpt --drc $(BUILD)/6_final_drc.rpt \
+  --timing $(BUILD)/6_eco.rpt --pending signoff/pending
 CHECK_CURRENT = python3 scripts/check_current.py --def $(BUILD)/6_final.def \
   --lef $(TECH_LEF) $(filter $(KIT)/sg13g2_sram/%,$(CELL_LEFS))
 
@@ -142,21 +143,22 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.odb scripts/layout_picture.tcl
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/6_final_picture.log 2>&1
 
 # CONTINUOUS INTEGRATION
-# The whole flow at full size up to detailed route, then the early sign-off
-# of the constraints on the stitched and placed DEF, the floorplan check, and
-# the checks of the route, the spare cells and the decap on the routed DEF.
-# An unrouted net fails the route check, and the router's violations are
-# listed. The routed netlist, the last of this flow, is then proved equal to
-# the RTL.
+# The whole flow at full size through detailed route and its ECO, then the
+# early sign-off of the constraints on the stitched and placed DEF, the
+# floorplan check, and the checks of the route, the spare cells and the
+# decap on the final DEF. An unrouted net fails the route check, and so do
+# a router violation or a negative slack after the ECO that signoff/pending
+# does not list. The final netlist, the last of this flow, is then proved
+# equal to the RTL.
 CI_START := $(shell date +%s)
-ci-flow: $(BUILD)/4_place_timing.rpt $(BUILD)/5_groute.odb $(BUILD)/5_cts_timing.rpt $(BUILD)/5_route.odb
+ci-flow: $(BUILD)/4_place_timing.rpt $(BUILD)/5_groute.odb $(BUILD)/5_cts_timing.rpt $(BUILD)/6_final.odb
 	signoff run signoff/spello.toml --early $(BUILD)/4_place.def --out $(dir $(BUILD))signoff/early
 	$(CHECK_FLOORPLAN)
 	$(CHECK_ROUTE)
-	$(CHECK_SPARES) --def $(BUILD)/5_route.def
-	$(CHECK_DECAP) --def $(BUILD)/5_route.def
+	$(CHECK_SPARES) --def $(BUILD)/6_final.def
+	$(CHECK_DECAP) --def $(BUILD)/6_final.def
 	tail -n +2 signoff/power_sources.toml | cmp - $(BUILD)/power_sources.toml
-	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/5_route.v
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/6_final.v
 	@echo "ci-flow: $$(( $$(date +%s) - $(CI_START) )) s"
 
 # WHOLE SIGN-OFF
@@ -191,8 +193,8 @@ UNIT_BENCHES := \
 
 SIGNOFF_TEST_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test unit-tests current-check-case
-test: unit-tests current-check-case
+.PHONY: test unit-tests current-check-case route-check-case
+test: unit-tests current-check-case route-check-case
 	python3 scripts/design_json.py --check
 	python3 model/test_model.py
 	python3 model/make_cases.py --check
@@ -208,6 +210,16 @@ current-check-case:
 	    || [ "$$(echo "$$out" | tail -n 1)" != "current density: 1 layers over" ]; then \
 	    echo "current-check-case: the check did not fail on its bad case as it should"; exit 1; fi
 	@echo "current-check-case: the check fails on its bad case"
+
+# The route check must fail on its bad case, a hold miss after the ECO
+# that the case's empty pending list does not name.
+ROUTE_CASE := tests/cases/route_check
+route-check-case:
+	@out=$$(python3 scripts/check_route.py --report $(ROUTE_CASE)/final.rpt --drc $(ROUTE_CASE)/final_drc.rpt \
+	  --timing $(ROUTE_CASE)/eco.rpt --pending $(ROUTE_CASE)/pending); status=$$?; echo "$$out"; \
+	  if [ $$status -ne 1 ] || [ "$$(echo "$$out" | tail -n 1)" != "route: FAIL, negative slack that signoff/pending does not list" ]; then \
+	    echo "route-check-case: the check did not fail on its bad case as it should"; exit 1; fi
+	@echo "route-check-case: the check fails on its bad case"
 
 # OWN SIMULATIONS
 # Scan shift and reset checks on the placed netlist and the RTL (tools/tools.mk).

@@ -61,8 +61,10 @@ Closed:
   and fill. Timing is met in every mode at every corner on sign-off's own
   extraction, and the final netlist passes gate-level simulation, power,
   IR drop, equivalence, LVS and routing (run 005).
-- CI runs the test command and the flow through detailed routing, then
-  eqcheck proves the routed netlist equal to the RTL.
+- CI runs the test command and the flow through detailed routing and its
+  ECO. It fails on an unrouted net, and on a router violation or a negative
+  slack after the ECO that `signoff/pending` does not list; eqcheck then
+  proves the final netlist equal to the RTL.
 
 Open (each stands in `signoff/pending`):
 
@@ -95,8 +97,8 @@ make test        # the test command: unit benches, model checks, current-check c
                  # sign-off lock, design, bench, mutants and coverage
 make place       # synthesis, floorplan, grid, scan, placement (build/spello)
 make timing      # setup per mode on the placed design
-make ci-flow     # the flow through detailed route, early sign-off, own checks,
-                 # eqcheck of the routed netlist
+make ci-flow     # the flow through detailed route and the ECO, early sign-off,
+                 # own checks, eqcheck of the final netlist
 make gds views   # filled GDS and the hand-off views (build/views)
 make signoff     # everything above from a clean checkout, own checks and
                  # simulations, then the whole sign-off run and the current check
