@@ -66,7 +66,7 @@ Closed:
   slack after the ECO that `signoff/pending` does not list; eqcheck then
   proves the final netlist equal to the RTL.
 
-Open (each stands in `signoff/pending`):
+Open (the first three stand in `signoff/pending`):
 
 - DRC NW.b1: one tie cell 2.03 um beside an SRAM. The side blockages are
   2.5 um from commit `31aa911`, not yet through a whole run.
@@ -78,6 +78,8 @@ Open (each stands in `signoff/pending`):
   other net's via stacks stay free.
 - The hand-off views build from make, but the integrator's read-in and the
   rebuilt-view comparison are not set up.
+- `make signoff` has not yet run end to end as one command; run 005 ran
+  its parts one by one.
 
 Flat timing across a hierarchy does not apply: the block is one flat level
 with no hardened partition inside it, so sign-off's own timing of that level
