@@ -198,9 +198,6 @@ foreach net_name {VDD VSS} first_rail [list [expr {[$core yMin] + $row_height}] 
 }
 puts "row straps: $strap_count Metal5 straps, $via_count crossings, $replaced rail cuts replaced"
 
-check_power_grid -net VDD
-check_power_grid -net VSS
-
 # SUPPLY TAPS
 # The chip grid crosses the block on TopMetal2 at a quarter and three
 # quarters of the height, each rail's strap VSS 40 um over VDD, and taps it
@@ -269,6 +266,58 @@ foreach fraction {0.25 0.75} {
     dict lappend taps VSS [list $vss_x $vss_y]
   }
 }
+
+# FEED POINTS
+# A tapped strap joins no rail except through the row straps: its current
+# goes down the crossings' arrays into the row straps, and the thin rails,
+# fed from the other straps, carry no share of the tap's sideways current.
+# The row straps keep their own rails' stacks.
+proc over_macro {x y blocked} {
+  foreach box $blocked {
+    lassign $box bx0 by0 bx1 by1
+    if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+set feed_cuts 0
+foreach net_name {VDD VSS} first_rail [list [expr {[$core yMin] + $row_height}] [expr {[$core yMin] + 2 * $row_height}]] {
+  set net [$block findNet $net_name]
+  foreach tap_x [lsort -unique [lmap tap [dict get $taps $net_name] {lindex $tap 0}]] {
+    set tap_x [expr {round($tap_x * $dbu)}]
+    set doomed {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        # The stack's landing pads on Metal2 to Metal5 go with its cuts.
+        if {![$box isVia] && ([$box getDX] > $tm1_width || [[$box getTechLayer] getName] ni {Metal2 Metal3 Metal4 Metal5})} {
+          continue
+        }
+        set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($centre_x - $tap_x) > $tm1_width / 2} {
+          continue
+        }
+        if {($centre_y - [$core yMin]) % $row_height != 0 || ($centre_y - $first_rail) % $strap_pitch == 0} {
+          continue
+        }
+        if {[over_macro $centre_x $centre_y $blocked]} {
+          continue
+        }
+        lappend doomed $box
+      }
+    }
+    foreach box $doomed {
+      odb::dbSBox_destroy $box
+      incr feed_cuts
+    }
+  }
+}
+puts "feed points: $feed_cuts rail vias and pads taken off the tapped straps"
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 set toml [open $::env(POWER_SOURCES) w]
 puts $toml "\[power\]"
 foreach net {VDD VSS} {

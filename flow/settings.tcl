@@ -87,9 +87,9 @@ set pin_layer_vertical {Metal2 Metal4}
 set rail_width 0.44
 set strap_width_topmetal1 3.0
 set strap_pitch_topmetal1 40.0          ;# VDD to VDD, VSS half a pitch over
-set strap_width_metal5 2.4
+set strap_width_metal5 3.0
 set strap_pitch_metal5 37.8             ;# VDD to VDD, five row pairs
-set macro_strap_width 2.2
+set macro_strap_width 3.0
 set macro_strap_pitch 20.0
 set tap_rail_offset 40.0                ;# VSS TopMetal2 strap above the VDD strap
 
