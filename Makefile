@@ -150,26 +150,35 @@ views: $(VIEWS)/views.done
 # the GDS against the LEF and the pin table of the docs against the LEF.
 # Every part runs even when an earlier one fails, and the target fails if
 # any did. The views are read as they are, without a rule to rebuild them.
-INTEGRATOR_CORNER ?= slow
+INTEGRATOR_CORNERS ?= slow typ fast
 INTEGRATOR_TOLERANCE ?= 0.040
 INTEGRATOR_WORK ?= $(dir $(BUILD))integrator
 INTEGRATOR_CASES := tests/cases/integrator
-READIN = env FLOW_DIR=flow TOP=$(DESIGN) CASES=$(INTEGRATOR_CASES) CORNER=$(INTEGRATOR_CORNER) \
-  WORK=$(INTEGRATOR_WORK) BLOCK_DEF=$(BUILD)/6_final.def PORTS_FILE=$(INTEGRATOR_WORK)/ports_model.txt \
+READIN = env FLOW_DIR=flow TOP=$(DESIGN) CASES=$(INTEGRATOR_CASES) BLOCK_DEF=$(BUILD)/6_final.def \
   TOLERANCE=$(INTEGRATOR_TOLERANCE)
 READIN_RUN = openroad -exit -no_init scripts/integrator_readin.tcl
 VERDICTS = grep -E '^[a-z][a-zA-Z0-9 ]*: +(PASS|FAIL)'
+READIN_SESSIONS := chip netlist model block
 
 .PHONY: integrator integrator-damaged-case pins-doc
+# Each corner is read in a work folder of its own, the corners side by side.
 integrator:
 	@mkdir -p $(INTEGRATOR_WORK)
-	@rm -f $(INTEGRATOR_WORK)/ports_model.txt
 	@status=0; start=$$(date +%s); \
-	  for session in chip netlist model block; do \
-	    $(READIN) VIEWS=$(VIEWS) SESSION=$$session $(READIN_RUN) > $(INTEGRATOR_WORK)/$$session.log 2>&1 || status=1; \
-	    $(VERDICTS) $(INTEGRATOR_WORK)/$$session.log; \
-	    grep -q "^readin $$session: PASS" $(INTEGRATOR_WORK)/$$session.log \
-	      || { echo "readin $$session: see $(INTEGRATOR_WORK)/$$session.log"; status=1; }; \
+	  for corner in $(INTEGRATOR_CORNERS); do \
+	    work=$(INTEGRATOR_WORK)/$$corner; mkdir -p $$work; rm -f $$work/ports_model.txt $$work/*.log; \
+	    ( for session in $(READIN_SESSIONS); do \
+	        $(READIN) VIEWS=$(VIEWS) SESSION=$$session CORNER=$$corner WORK=$$work PORTS_FILE=$$work/ports_model.txt \
+	          $(READIN_RUN) > $$work/$$session.log 2>&1; \
+	      done ) & \
+	  done; wait; \
+	  for corner in $(INTEGRATOR_CORNERS); do \
+	    work=$(INTEGRATOR_WORK)/$$corner; echo "== $$corner corner"; \
+	    for session in $(READIN_SESSIONS); do \
+	      $(VERDICTS) $$work/$$session.log; \
+	      grep -q "^readin $$session: PASS" $$work/$$session.log \
+	        || { echo "readin $$session at the $$corner corner: see $$work/$$session.log"; status=1; }; \
+	    done; \
 	  done; \
 	  $(KLAYOUT_PYTHON) scripts/integrator_gds.py --gds $(VIEWS)/$(DESIGN).gds --lef $(VIEWS)/$(DESIGN).lef \
 	    --map $(LAYER_MAP) --top $(DESIGN) || status=1; \
@@ -186,9 +195,10 @@ pins-doc:
 DAMAGED_PIN := reg_irq
 DAMAGED_VIEWS = $(INTEGRATOR_WORK)/damaged
 integrator-damaged-case:
-	@rm -rf $(DAMAGED_VIEWS)
+	@rm -rf $(DAMAGED_VIEWS) && mkdir -p $(INTEGRATOR_WORK)/damaged_readin
 	@python3 $(INTEGRATOR_CASES)/damage_lef.py --views $(VIEWS) --top $(DESIGN) --pin $(DAMAGED_PIN) --out $(DAMAGED_VIEWS)
-	@out=$$($(READIN) VIEWS=$(DAMAGED_VIEWS) SESSION=chip $(READIN_RUN) 2>&1); status=$$?; \
+	@out=$$($(READIN) VIEWS=$(DAMAGED_VIEWS) SESSION=chip CORNER=slow WORK=$(INTEGRATOR_WORK)/damaged_readin \
+	  PORTS_FILE=$(INTEGRATOR_WORK)/damaged_readin/ports_model.txt $(READIN_RUN) 2>&1); status=$$?; \
 	  echo "$$out" | $(VERDICTS); \
 	  if [ $$status -ne 1 ] || ! echo "$$out" | grep -q '^liberty pins: *FAIL, .*in the Liberty, not the LEF: $(DAMAGED_PIN)$$'; then \
 	    echo "integrator-damaged-case: the read-in did not fail on the damaged LEF as it should"; exit 1; fi

@@ -103,7 +103,6 @@ Known limits
 - The three reset ports have no hold or recovery checks in the model.
 - The model's setup and hold checks include the block's 5% derates, its
   clock-to-output arcs do not; the chip must derate the same way.
-- Only the slow corner of the views is read in by ``make integrator``.
 
 Reading in the views
 --------------------
@@ -119,10 +118,11 @@ block is needed for comparison:
 It reads ``VIEWS`` (``build/views``) and, from ``BUILD`` (``build/spello``),
 the routed DEF, whose die area the LEF must match and whose timing the model
 is held against. The logs go to ``INTEGRATOR_WORK``
-(``build/integrator``), and ``INTEGRATOR_CORNER`` picks the Liberty and SPEF
-corner (slow by default). The target runs four sessions of
-``scripts/integrator_readin.tcl`` one after the other, then
-``scripts/integrator_gds.py`` and the pin table check. Every part runs even
+(``build/integrator``), one folder a corner. For each corner of
+``INTEGRATOR_CORNERS`` (slow, typical and fast by default) the target runs
+four sessions of ``scripts/integrator_readin.tcl`` one after the other on
+that corner's Liberty and SPEF, the corners side by side, then
+``scripts/integrator_gds.py`` and the pin table check once. Every part runs even
 when an earlier one fails, and the target fails if any did.
 
 .. list-table:: Parts of the read-in

@@ -87,7 +87,7 @@ Open (the first stands in `signoff/pending`):
   pin edge of ACC4, though detailed routing ends clean.
 - Release 1.0: `signoff run --release` cannot write the record in the same
   run, so the release run on run 007's record is still to be made.
-- Only the slow corner of the views is read by the integrator's read-in.
+- The integrator's read-in reads the slow, typical and fast views; its figures in doc/integration.rst are still those of run 007's slow corner.
 
 Flat timing across a hierarchy does not apply: the block is one flat level
 with no hardened partition inside it, so sign-off's own timing of that level
