@@ -414,24 +414,38 @@ gaps, and detailed routing takes about a minute at this size. Metal1 keeps
    * - Layer
      - Run 006
      - Run 007
+     - Run 008
+     - Run 009
    * - Metal1
      - 98
+     - 0
+     - 0
      - 0
    * - Metal2
      - 335
      - 13
+     - 12
+     - 3
    * - Metal3
      - 36
+     - 0
+     - 0
      - 0
    * - Metal4
      - 79
      - 10
+     - 6
+     - 1
    * - Metal5
      - 12
+     - 0
+     - 0
      - 0
    * - Total
      - 560
      - 23
+     - 18
+     - 4
 
 In run 006 the overflow sat in the 65 um east of the lower lane row and in
 the 10 um strip below it (see Rows and bands). The routing strip under the
@@ -439,7 +453,25 @@ labeler row, the equal gaps and Metal2 at 50% took the total to 101 edges on
 a scratch build, most of them in the strip under the EPL, and that strip to
 23 edges in run 007. These lie at the pin edge of ACC4, between ACC3 and
 ACC4, each at most one track over, and detailed routing ended with no
-violation. Global route therefore does not yet end with no overflow.
+violation.
+
+Run 008 (the grid of Power grid, same floorplan) had 18 edges, all at
+y = 1,288 to 1,303 um and x = 2,138 to 2,246 um: the mouth of the gap
+between ACC3 and ACC4 where it opens on the lane band, beside the read-data
+fences at the two macros' pin edges. Every vertical route past the upper
+lane row turns into a gap there, and the cells placed in the mouth take the
+tracks it needs. Each gap of the upper lane row, the two at the core's
+edges included, now has a partial placement blockage at 50% density over
+the pin halo's height on either side of the row's pin edge
+(``flow/floorplan.tcl``). Run 009 has 4 edges: two in the same gap 43 um
+above its mouth (x = 2,218 to 2,246 um, y = 1,339 um), one at the top of the
+lower lane row's gap between ACC7 and ACC8 (x = 1,181 um, y = 1,073 um) and
+one in the upper lane row's west edge gap (x = 115 um, y = 1,426 um), each
+one or two tracks over the adjusted capacity, which the router reports as
+having free tracks. Setup on the global routes rose from +0.221 to
++0.334 ns. Global
+route therefore still does not end with no overflow; detailed routing ends
+with no violation.
 
 Clock trees to GDS
 ------------------

@@ -259,10 +259,12 @@ proc spread_row {insts y orientation} {
   set widths [lmap inst $insts {macro_width $inst}]
   set gap [expr {($core_width - [tcl::mathop::+ {*}$widths]) / ([llength $insts] + 1)}]
   set x [expr {$x0 + $gap}]
+  set boxes {}
   foreach inst $insts width $widths {
-    put_macro $inst $x $y $orientation
+    lappend boxes [put_macro $inst $x $y $orientation]
     set x [expr {$x + $width + $gap}]
   }
+  return $boxes
 }
 
 set south_boxes [pack_row $south_row $x0 $y0 MX $macro_spacing]
@@ -276,7 +278,14 @@ set lower_y [snap [expr {$label_y + $label_height + $lane_strip}] $row_height $y
 create_blockage -region [list $x0 [expr {$label_y + $label_height}] $x1 $lower_y]
 spread_row $lower_lanes $lower_y MX
 set upper_y [snap [expr {$lower_y + $lane_height + $lane_band}] $row_height $y0]
-spread_row $upper_lanes $upper_y R0
+set upper_boxes [spread_row $upper_lanes $upper_y R0]
+# The upper row's gaps open on the lane band beside the read-data fences at
+# the macros' pin edges, and every vertical route past the row turns into a
+# gap there. The mouths hold cells at half the density.
+set mouth_edges [concat $x0 {*}[lmap box $upper_boxes {list [lindex $box 0] [lindex $box 2]}] $x1]
+foreach {left right} $mouth_edges {
+  create_blockage -region [list $left [expr {$upper_y - $pin_halo}] $right [expr {$upper_y + $pin_halo}]] -max_density 50
+}
 set north_y [snap_down [expr {$y1 - $north_height}] $row_height $y0]
 set west_banks [pack_row [lrange $north_row 0 1] $x0 $north_y R0 $macro_spacing]
 set last_x [snap_down [expr {$x1 - [macro_width [lindex $north_row 3]]}] $site_width $x0]
