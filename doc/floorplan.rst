@@ -167,7 +167,7 @@ Power grid
   stacks.
 - TopMetal1 straps run upright, 3 um wide, with a VDD strap every 40 um and
   the VSS strap half a pitch from it. They are the block's supply pins.
-- Metal5 row straps, 2.4 um wide, lie over every fifth VDD rail (a pitch of
+- Metal5 row straps, 3.0 um wide, lie over every fifth VDD rail (a pitch of
   37.8 um), each with a VSS strap over the VSS rail above it. They keep 3 um
   clear of the macro grids. Where a row strap crosses a TopMetal1 strap of
   its net, a TopVia1 array of 3 x 3 cuts joins them and takes the place of
@@ -175,8 +175,12 @@ Power grid
   itself, because pdngen wants every rail joined to a Metal5 layer above it
   and stops with PDN-0179.
 - Over each SRAM a macro grid runs Metal5 straps across the Metal4 supply
-  pins (``VDD!``, ``VDDARRAY!`` to VDD and ``VSS!`` to VSS), 2.2 um wide at a
+  pins (``VDD!``, ``VDDARRAY!`` to VDD and ``VSS!`` to VSS), 3.0 um wide at a
   pitch of 20 um, joined to TopMetal1.
+- A TopMetal1 strap that carries a tap joins the Metal1 rails only through
+  the row straps: ``flow/pdn.tcl`` takes the rail stacks (Via1 to TopVia1
+  and their Metal2 to Metal5 pads) off every other rail under it, outside
+  the macros' keep-clear boxes, and prints how many it took.
 
 The grid is sized for 1.25 times the workload's current at 70% of the
 technology LEF's DC limits, which gives 0.98 mA a TopVia1 cut, 1.40 mA/um on
@@ -194,49 +198,78 @@ taps a rail, each tap feeds 23.8 mA.
   through it. The taps therefore stand midway between two row straps of
   their net (``flow/pdn.tcl`` moves them from the quarter heights to the
   nearest such point), so that two crossings share it. At 3 um the
-  TopMetal1 strap holds three columns of cuts and a 2.4 um row strap three
+  TopMetal1 strap holds three columns of cuts and a 3.0 um row strap three
   rows, nine cuts for 8.8 mA at the allowed density.
 - The row strap pitch sets how much of Metal5 the grid takes from signal
-  routing: two straps of 2.4 um in 37.8 um hold back about 15% of its
-  tracks.
+  routing: two straps of 3.0 um in 37.8 um, with their spacing, hold back
+  about 18% of its tracks (15% at 2.4 um).
 
 .. list-table:: Current density at 1.25 times the workload, worst segment over the allowed density
    :header-rows: 1
 
    * - Layer
-     - Run 006 (old grid, sign-off)
-     - New grid (estimate)
-     - Run 007 (new grid, sign-off)
+     - Run 006 (no row straps, sign-off)
+     - Row straps (estimate)
+     - Run 007 (row straps, sign-off)
+     - Feed points (estimate)
+     - Run 009 (feed points, sign-off)
    * - Metal1
      - 1.95
      - 0.58
      - 1.25
+     - 0.34
+     - 0.85
    * - Metal5
      - 0.93
      - 0.77
      - 0.90
+     - 0.77
+     - 0.87
    * - TopVia1
      - 2.33
      - 0.77
      - 0.73
+     - 0.64
+     - 0.64
    * - TopMetal1
      - 0.79
      - 0.51
      - 0.48
+     - 0.57
+     - 0.54
 
-The estimate solved the new grid, drawn on run 005's placement, with run
-005's instance powers and the router's own grid solver, and read its
-currents with ``scripts/check_current.py``. The same solver read run 005's
-grid as 1.01 on Metal1, 0.76 on Metal5, 2.16 on TopVia1 and 0.85 on
-TopMetal1, so it reads Metal1 low by about half, and it did so again on the
-new grid (0.58 against sign-off's 1.25). The static drop fell from 1.40% to
-0.68% (VDD) and from 1.31% to 0.66% (VSS).
+The estimates solve a grid with the router's own grid solver and read its
+currents with ``scripts/check_current.py``. The row straps' estimate was
+drawn on run 005's placement with run 005's instance powers; the same solver
+read run 005's grid as 1.01 on Metal1, 0.76 on Metal5, 2.16 on TopVia1 and
+0.85 on TopMetal1, so it reads Metal1 low by about half, and it did so again
+on the new grid (0.58 against sign-off's 1.25). The static drop fell from
+1.40% to 0.68% (VDD) and from 1.31% to 0.66% (VSS).
 
-Metal1 still misses. Its worst segment lies on a VSS rail 5.4 um from the
-VSS tap at x = 1,700.08 um, under the tap's TopMetal1 strap: the rails
-beside a tap column carry part of the sideways current in parallel with the
-row straps. A denser row strap pitch lowers the sideways drop that drives
-it, at the cost of Metal5 tracks, and is the next grid to judge.
+In run 007 Metal1 still missed. Its worst segment lay on a VSS rail 5.4 um
+from the VSS tap at x = 1,700.08 um, under the tap's TopMetal1 strap. The
+estimate's currents on run 007's placement showed why: every rail under a
+tapped strap was joined to it by its own stack, so the tap's current also
+left the strap through the rails beside it and ran sideways along them to
+the next strap (a VDD rail at y = 521.64 um carried 0.29 mA over 65 um from
+the tap's stack). The row straps took the rest. A wider strap on its own
+cannot help there, and at 3.6 um or more the VDD and VSS row straps, 3.78 um
+apart, leave less than the spacing rule between them.
+
+The tapped straps therefore feed the rows only through the row straps'
+crossings (feed points above): the rails under them are fed from the other
+straps like any rail, and the row straps and macro straps are 3.0 um wide
+for the current that now all passes through them. The estimate on run
+007's placement and powers read Metal1 0.34, Metal5 0.77, TopVia1 0.64 and
+TopMetal1 0.57, and a drop of about 1.0% on each net. Against sign-off on
+run 007, that solver read Metal1 low by a factor of about 2.1, Metal5 by
+1.14 and TopVia1 alike, so sign-off was expected near 0.72 on Metal1 and
+0.88 on Metal5 (estimates). Run 009, the first sign-off of this grid, read
+Metal1 0.85 (worst on a VDD rail at x = 502.23 um, y = 1,602.72 um, away
+from the taps), Metal5 0.87, TopVia1 0.64 and TopMetal1 0.54 times the
+allowed density, so every layer and via passes. Metal1 read above the
+calibrated estimate of 0.72; the worst segment was not traced further. The
+static drop is 0.67% on each net (0.68% and 0.66% in run 007).
 
 The technology LEF is the one of the flow scripts' IHP platform, which
 sign-off also reads. The kit's own LEF names the TopVia1 rule of the straps

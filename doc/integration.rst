@@ -40,7 +40,7 @@ Test
 - ``test_mode`` and ``scan_en`` are low in functional operation. In scan test
   ``test_mode`` is held high for the whole test and every flop runs on
   ``tck``. There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``, 15 of
-  1,219 flops and one of 1,213 (run 007); chains that cross from one clock
+  1,219 flops and one of 1,213 (run 009); chains that cross from one clock
   domain to another do so through a lockup latch. The 222 spare flops are on
   no chain.
 
@@ -60,7 +60,7 @@ Outline, supplies and keep-outs
   and 580.08, 1,700.08 and 2,780.08 um (VSS). These twelve points are the
   sources of the block's IR drop and current-density figures; other taps
   are not covered by them.
-- Power: 137 mW at the typical corner on the workload (see the README).
+- Power: 136 mW at the typical corner on the workload (run 009, see the README).
 
 Spare cells
 -----------
@@ -70,7 +70,7 @@ There are 111 spare groups, each of 11 cells: one each of ``sdfrbpq_1``,
 ``xor2_1``, and the set begun again, with ``tielo`` cells holding their
 inputs low (at most 8 inputs a tie). They make 1.45% of the final cell
 area (1.53% of the cell area when they are placed, before the clock trees
-and repair), and every flop has a group within 184.4 um (run 007). The groups sit on a grid
+and repair), and every flop has a group within 186.0 um (run 009). The groups sit on a grid
 of about 250 um, with extra groups where a flop was out of reach. Each
 spare flop is clocked from the ungated clock of the nearest flop; its other
 inputs, reset included, are tied low like every other spare input. The cells are named ``spare_<group>_<index>`` and
@@ -173,7 +173,7 @@ The chip netlist holds the block as ``u_spello``, a flop driving
 ``pix_ready`` and a tie cell on ``test_mode`` and ``scan_en``. The block is
 placed FIRM with 100 um of margin and each cell 20 um outside the pin it
 serves. Clocks are ideal, so OpenROAD takes the model's clock tree path arcs
-(1.94 to 2.71 ns on ``clk`` at the slow corner and zero input slew) as the
+(2.01 to 2.86 ns on ``clk`` at the slow corner and zero input slew, run 009) as the
 insertion delay that the chip's tree must match at the block.
 
 An output pin without a net is counted but does not fail the SPEF check. In
@@ -194,12 +194,15 @@ the 5% late derate would move the ``clk`` clock-to-out figures (about
 3.9 ns) by some 190 ps, and a model of another corner moves every figure by
 far more, so both fail. The tolerance must also cover the difference
 between two timers, because the router's timer writes the model and
-OpenROAD reads it. On the views below, 563 of the 565 figures agree within
-4 ps. The two others are the hold slacks of ``tdr_sel`` and ``tdr_update``,
-which are 34 ps lower on the model than on the flat block in OpenROAD. On
-their path the two timers give one ``sg13g2_a22oi_1`` (``_107989_``) a
-delay of 0.102 and 0.131 ns, and the router's own flat timing gives exactly
-the model's figure. The model is the more pessimistic of the two there.
+OpenROAD reads it. On run 009's views, 563 of the 565 figures agree within
+4 ps at the slow and typical corners and 564 at the fast corner. The others
+are the hold slacks of ``tdr_sel`` and ``tdr_update``, lower on the model
+than on the flat block in OpenROAD by 34 ps (slow), 21 ps (typical) and
+15 ps (fast, ``tdr_update`` alone). On run 007's views the cause was read
+on their path: the two timers gave one ``sg13g2_a22oi_1`` a delay of 0.102
+and 0.131 ns, and the router's own flat timing gave exactly the model's
+figure, so the model is the more pessimistic of the two there. That path
+was not read again on run 009's views.
 
 Two properties of the model matter to the chip's constraints:
 
@@ -221,33 +224,40 @@ of no LEF pin, both naming ``reg_irq``, and the target passes only then.
 Results
 ~~~~~~~
 
-.. list-table:: Read-in of the views with LEF MD5 dc53bf3d15a3, slow corner
+.. list-table:: Read-in of run 009's views (LEF MD5 3d3342cd35df) at the slow, typical and fast corners
    :header-rows: 1
 
    * - Part
      - Result
    * - LEF
      - 3327.84 x 2090.34 um at 0 0, equal to the routed DIEAREA. 341 signal
-       pins, 168 on Metal2, 88 on Metal3 and 85 on Metal4. Obstructions
-       cover the whole outline on Metal1 to TopMetal1. 82 VDD and 83 VSS
-       straps cross the block on TopMetal1 at a 40 um pitch.
-   * - chip
-     - links and places, with setup slack 6.025, 6.740 and 4.461 ns and
-       hold slack 1.680, 1.241 and 3.533 ns through ``pix_data[0]``,
+       pins, shapes 178 on Metal2, 88 on Metal3 and 75 on Metal4.
+       Obstructions cover the whole outline on Metal1 to TopMetal1. 82 VDD
+       and 83 VSS straps cross the block on TopMetal1 at a 40 um pitch.
+   * - chip, slow
+     - links and places, with setup slack 5.972, 7.187 and 4.466 ns and
+       hold slack 1.786, 0.845 and 3.550 ns through ``pix_data[0]``,
        ``plate_data[0]`` and ``pix_ready``
+   * - chip, typical
+     - setup 6.516, 7.313 and 4.847 ns, hold 1.107, 0.495 and 2.930 ns
+   * - chip, fast
+     - setup 6.824, 7.357 and 5.047 ns, hold 0.712, 0.298 and 2.598 ns
    * - netlist
-     - 112,214 instances and 341 ports, 112,173 of 112,173 nets annotated
+     - 110,638 instances and 341 ports, 110,629 of 110,629 nets annotated
+       from each corner's SPEF
    * - model
-     - 565 slacks compared, worst delta -33.8 ps (``tdr_sel`` hold)
+     - 565 slacks compared at each corner; worst delta -34.2 ps (slow,
+       ``tdr_sel`` hold), -20.8 ps (typical, ``tdr_sel`` hold) and -14.8 ps
+       (fast, ``tdr_update`` hold)
    * - GDS
      - one top cell ``spello``, bounding box and boundary equal to the LEF
        outline, 343 labels, one for every LEF pin, each on its pin
    * - run time
-     - 234 and 296 s in two runs, at most 1.2 GB, two thirds of it in the
-       block session
+     - 281 s for the three corners side by side (193 to 208 s each in the
+       block session), within ``make signoff`` of run 009
 
-Only the slow corner was read. The typical and fast Liberty and SPEF and the
-three SDC views were not read by the read-in.
+The three SDC views are not read by the read-in; the chip session applies
+its own constraints and ``ports.sdc``.
 
 Pins
 ~~~~

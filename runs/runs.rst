@@ -89,3 +89,23 @@ otherwise.
      - 0 router violations, 0 kit DRC markers
      - die 6.956
      - 007_grid_and_floorplan.rst
+   * - 008
+     - ``4da0b5e`` (RTL ``4f5d3cc``)
+     - detailed routing and ECO, no sign-off (grid with feed points)
+     - +0.267 after the ECO
+     - 0
+     - +0.070 after the ECO
+     - 18 edges at global route
+     - 0 router violations
+     - die 6.956
+     - 008_feed_points.rst
+   * - 009
+     - ``bfe9be9`` (RTL ``4f5d3cc``)
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS (31 checks), every own check passes, exit 0; release run on the same build
+     - sign-off +0.073 (+0.176 after the ECO)
+     - 0
+     - sign-off +0.066
+     - 4 edges at global route
+     - 0 router violations, 0 kit DRC markers
+     - die 6.956
+     - 009_signoff_pass.rst
