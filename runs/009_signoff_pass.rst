@@ -170,4 +170,20 @@ the ``signoff`` command and the kit under ``$PDK_ROOT``.
 
 Not run or not read: the stages of sign-off's worst setup path, the cause
 of the longer ``clk`` trunk, the kit's extra DRC rules. The release run on
-this build follows below.
+this build is below.
+
+Release run
+-----------
+
+With run 009's record committed (``33b6e80``),
+``signoff run signoff/spello.toml --release -j 10`` judged the same build
+again in release mode (94 minutes)::
+
+  PASS  drc          3 of 3 items passed, 5592 s
+  PASS  faults       5 of 5 items passed, 38 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS spello: 32 passed; not applicable: frozen, levels
+
+Every recorded figure was measured again within its band (setup
++0.072683 ns, hold +0.065656 ns, 135.61 mW, as recorded). This is the
+verdict of release 1.0.

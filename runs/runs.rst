@@ -101,7 +101,7 @@ otherwise.
      - 008_feed_points.rst
    * - 009
      - ``bfe9be9`` (RTL ``4f5d3cc``)
-     - ``make signoff`` from a clean checkout, SIGNOFF PASS (31 checks), every own check passes, exit 0; release run on the same build
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS (31 checks), every own check passes, exit 0; release run on the same build SIGNOFF PASS (32 checks), release 1.0
      - sign-off +0.073 (+0.176 after the ECO)
      - 0
      - sign-off +0.066

@@ -6,56 +6,59 @@ components in a vertical-edge density map, reads each candidate's window back
 over a 64-bit AXI4 read master, votes its tilt and slant in 12 Hough lanes and
 sends a 192 x 48 rectified plate on a 64-bit valid/ready stream. It is one
 flat block, `spello`, in IHP SG13G2 at 130 MHz at the slow corner, with 24
-SRAM macros. Its last whole sign-off (run 007) gives **SIGNOFF PASS** (31
-checks), but the project's own current-density check still fails on the Metal1
-rails beside the supply taps (1.25 times the allowed density), so the block is
-**not yet released**. RTL freeze is declared at `4f5d3cc`.
+SRAM macros. Run 009, one `make signoff` from a clean checkout of `bfe9be9`,
+gives **SIGNOFF PASS** (31 checks) with every own check passing, and the
+release run on the same build gives **SIGNOFF PASS** (32 checks, the
+record among them). This is **release 1.0**
+(see below). One flow rule is not met: global route still overflows on 4
+gcell edges before detailed routing, which then ends with no violation. RTL
+freeze is declared at `4f5d3cc`.
 
-![Routed design, Metal4 and Metal5 signal routes, run 007](runs/007_routed.png)
+![Routed design, Metal4 and Metal5 signal routes, run 009](runs/009_routed.png)
 
 ## Targets and results
 
-Figures are from run 007: `make signoff` on a clean checkout of `8fb5b73`
-(RTL of `4f5d3cc`) at 4 threads, and the whole sign-off run with `--record`
-on that build (`runs/007_grid_and_floorplan.rst`). Run records are in `runs/`.
+Figures are from run 009: `make signoff THREADS=8` on a clean checkout of
+`bfe9be9` (RTL of `4f5d3cc`) with the whole sign-off run and `--record`,
+and the release run `signoff run --release` on that build
+(`runs/009_signoff_pass.rst`). Run records are in `runs/`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, slow corner | 7.692 ns | sign-off setup slack +0.224 ns, slack passes 63 of 63 items; routed WNS +0.260 ns after the ECO | run 007 |
-| Hold, fast corner | 0 | sign-off hold slack +0.067 ns; +0.031 ns (shift) after the ECO | run 007 |
-| Scan shift clock | 50 ns | routed setup WNS +19.2 ns | run 007 |
-| Candidate cycles (workload) | at most 12,800 (specification, 12 lanes) | 12,154 | sign-off bench, run 007 |
-| Pixel stall cycles (workload) | 0 | 0 | sign-off bench, run 007 |
-| Outline | die at most 6,960,000 um2 (specification, at RTL freeze), about 1.6:1 | 6,956,317 um2 (3,327.84 x 2,090.34 um), 1.59:1 | run 007 |
-| Utilization | 62% | 62.0% at the floorplan | run 007 |
-| Cells | planned about 87,000 at 12 lanes (an estimate; the requirements' 105,000 and 22 macros are at 10 lanes), ceiling 210,000 | 86,647 synthesized, 24 macros | run 007 |
-| Global route | no overflow | 23 edges after the clock trees, each at most one track over (560 in run 006) | run 007 |
-| Routing, antennas | no violation | 0 router violations, 0 unrouted nets, 0 antenna violations; sign-off routing and antenna pass (0 opens, 0 shorts, 0 rule violations of 111,965 nets) | run 007 |
-| Read-data registers | at their DOUT pins, within 30 um | 1,088, farthest 11.3 um; every DOUT net ends on D pins alone | floorplan check, run 007 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | sign-off electrical passes (28 of 28) | run 007 |
-| Clock slew and port skew | sign-off limits | sign-off clocks passes (27 of 27); 3,596 clock buffers (5,173 in run 006) | run 007 |
-| Spare cells | about 1.5%, every flop within 200 um | 1.45% of the final cell area, farthest flop 184.4 um | run 007 |
-| Decap | at least 60% of empty sites | 91.9% | run 007 |
-| Fill | density rules on every layer | every layer in range (own check; TopMetal1 46.0%); sign-off DRC passes | run 007 |
-| NWell gap at the SRAMs | 1.8 um (NW.b1) | closest cell 2.270 um (own check); sign-off DRC no marker | run 007 |
-| Power (workload, typical) | reported | 137.1 mW at the typical corner (clock 26.9, macros 40.6, leakage 0.13) | run 007 |
-| Static IR drop | 1.6% at the workload's power | VDD 0.68%, VSS 0.66% (1.40% and 1.31% in run 006) | run 007 |
-| Supply current density | 70% of the DC limit at 1.25 times the workload's current | **fails** on Metal1: 1.25 times the allowed density beside a VSS tap (1.95 in run 006); TopVia1 0.73 (2.33), Metal5 0.90, TopMetal1 0.48 (own check) | run 007 |
-| Gate-level simulation | every bench run passes | 24 of 24 items, synthesized and final netlists | run 007 |
-| Memory BIST, final netlist | every macro passes through the test data register | 24 of 24 macros pass; 5 planted stuck bits (one per master) each reported as its macro alone | `make bist-sim bist-faults`, run 007 |
-| Equivalence | netlists equal to the RTL | sign-off equiv and rtl pass; the equivalence checker (see `tools/`) proves the final netlist (6,018 of 6,018 points) | run 007 |
-| Coverage | 90% of lines and branches | 98.7% of lines, 97.5% of branches | run 007 |
-| Mutants | 26 of 30, 14 of 20 in control | draw 1: 27 of 30, 20 of 20 in control | run 007 |
-| LVS | no waiver | pass (14 of 14 items) | run 007 |
-| DRC | no waiver | pass, 0 markers (590 rules and density; the kit's extra rules not run, the SRAMs black boxes) | run 007 |
-| Hand-off views | read in by the integrator without change | `make integrator` passes: LEF, Liberty, netlist with SPEF (111,949 of 111,949 nets), GDS; model within 34.3 ps of the block at 565 port slacks; committed LEF and Liberty equal the build's (sign-off rebuilt passes, 4 of 4) | run 007 |
+| Core clock, slow corner | 7.692 ns | sign-off setup slack +0.073 ns, slack passes 63 of 63 items; routed WNS +0.176 ns after the ECO | run 009 |
+| Hold, fast corner | 0 | sign-off hold slack +0.066 ns; +0.076 ns after the ECO | run 009 |
+| Scan shift clock | 50 ns | sign-off setup slack +18.5 ns | run 009 |
+| Candidate cycles (workload) | at most 12,800 (specification, 12 lanes) | 12,154 | sign-off bench, run 009 |
+| Pixel stall cycles (workload) | 0 | 0 | sign-off bench, run 009 |
+| Outline | die at most 6,960,000 um2 (specification, at RTL freeze), about 1.6:1 | 6,956,317 um2 (3,327.84 x 2,090.34 um), 1.59:1 | run 009 |
+| Utilization | 62% | 62.0% at the floorplan | run 009 |
+| Cells | planned about 87,000 at 12 lanes (an estimate; the requirements' 105,000 and 22 macros are at 10 lanes), ceiling 210,000 | 86,647 synthesized, 24 macros | run 009 |
+| Global route | no overflow | **4 edges** after the clock trees, one or two tracks over the adjusted capacity (18 in run 008, 23 in run 007); listed in `signoff/pending` | run 009 |
+| Routing, antennas | no violation | 0 router violations, 0 unrouted nets, 0 antenna violations; sign-off routing and antenna pass (0 opens, 0 shorts, 0 rule violations of 110,645 signal nets) | run 009 |
+| Read-data registers | at their DOUT pins, within 30 um | 1,088, farthest 11.3 um; every DOUT net ends on D pins alone | floorplan check, run 009 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | sign-off electrical passes (28 of 28) | run 009 |
+| Clock slew and port skew | sign-off limits | sign-off clocks passes (27 of 27); 3,488 clock buffers (3,596 in run 007) | run 009 |
+| Spare cells | about 1.5%, every flop within 200 um | 1.45% of the final cell area, farthest flop 186.0 um | run 009 |
+| Decap | at least 60% of empty sites | 91.9% | run 009 |
+| Fill | density rules on every layer | every layer in range (own check); sign-off DRC passes | run 009 |
+| NWell gap at the SRAMs | 1.8 um (NW.b1) | closest cell 2.270 um (own check); sign-off DRC no marker | run 009 |
+| Power (workload, typical) | reported | 135.6 mW at the typical corner (clock 25.3, macros 40.6, leakage 0.12) | run 009 |
+| Static IR drop | 1.6% at the workload's power | VDD 0.67%, VSS 0.67% | run 009 |
+| Supply current density | 70% of the DC limit at 1.25 times the workload's current | passes on every layer and via: Metal1 0.85 of the allowed density (1.25 in run 007, 1.95 in run 006), Metal5 0.87, TopVia1 0.64, TopMetal1 0.54 (own check) | run 009 |
+| Gate-level simulation | every bench run passes | 24 of 24 items, synthesized and final netlists | run 009 |
+| Memory BIST, final netlist | every macro passes through the test data register | 24 of 24 macros pass; 5 planted stuck bits (one per master) each reported as its macro alone | `make bist-sim bist-faults`, run 009 |
+| Equivalence | netlists equal to the RTL | sign-off equiv and rtl pass; the equivalence checker (see `tools/`) proves the final netlist | run 009 |
+| Coverage | 90% of lines and branches | 98.7% of lines, 97.5% of branches | run 009 |
+| Mutants | 26 of 30, 14 of 20 in control | draw 1: 27 of 30, 20 of 20 in control | run 009 |
+| LVS | no waiver | pass (14 of 14 items; 284,451 instances, 111,868 nets) | run 009 |
+| DRC | no waiver | pass, 0 markers (590 rules and density; the kit's extra rules not run, the SRAMs black boxes) | run 009 |
+| Hand-off views | read in by the integrator without change | `make integrator` passes at the slow, typical and fast corners: LEF, Liberty, netlist with SPEF (110,629 of 110,629 nets), GDS; model within 34.2, 20.8 and 14.8 ps of the block at 565 port slacks; committed LEF and Liberty equal the build's (sign-off rebuilt passes, 4 of 4) | run 009 |
 
 ## Status
 
-Run 007 is SIGNOFF PASS for `spello` with an empty pending list at sign-off
-time. It is not signed off as a release: `make signoff` still exits 1 because
-the project's current-density check fails on Metal1, which stands in
-`signoff/pending`.
+Run 009 is SIGNOFF PASS for `spello`, `make signoff` exits 0, and the
+release run on its build gives SIGNOFF PASS. The block is signed off as
+release 1.0, with the one open flow rule below.
 
 Closed:
 
@@ -68,30 +71,53 @@ Closed:
   clock trees, spares, decap, an ECO stage and fill. `make signoff` runs
   every stage, the own checks and simulations, the proof of the final
   netlist, memory BIST on the final netlist with its planted faults, the
-  integrator's read-in and the whole sign-off (run 006 and run 007).
+  integrator's read-in at three corners and the whole sign-off.
 - DRC NW.b1 and TM1.c of run 005: no marker since run 006.
-- Congestion, read-data registers and clock buffers (runs 006 and 007).
+- Supply current density: the tapped TopMetal1 straps feed the rows only
+  through the Metal5 row straps (run 009; `doc/floorplan.rst`, Power grid).
+- Read-data registers and clock buffers (runs 006 and 007).
 - CI runs the test command and the flow through detailed routing and its
   ECO. It fails on an unrouted net, and on a router violation or a negative
   slack after the ECO that `signoff/pending` does not list; the equivalence
   checker then proves the final netlist equal to the RTL. A clean-clone
-  rehearsal of `.ci/run` passed in 24.5 minutes at `9a37eef`.
+  rehearsal of `.ci/run` passed at `bfe9be9` in 32 minutes, on a machine
+  shared with run 009's flow (24.5 minutes alone at `9a37eef`).
 
-Open (the first stands in `signoff/pending`):
+Open (standing in `signoff/pending`):
 
-- Supply current density: the Metal1 rails beside the tap columns read 1.25
-  times the allowed density. The Metal5 row straps took them from 1.95 and
-  cleared TopVia1. A denser row strap pitch is the next step, judged first
-  with the grid estimate of `doc/floorplan.rst`.
-- Global route still overflows on 23 edges (at most one track each) at the
-  pin edge of ACC4, though detailed routing ends clean.
-- Release 1.0: `signoff run --release` cannot write the record in the same
-  run, so the release run on run 007's record is still to be made.
-- The integrator's read-in reads the slow, typical and fast views; its figures in doc/integration.rst are still those of run 007's slow corner.
+- Global route after the clock trees overflows on 4 gcell edges, one or two
+  tracks each over the adjusted capacity (the router reports free tracks on
+  all of them), against the flow's rule that detailed routing starts from
+  no overflow. Three fixes took it from 2,856 to 175 (labeler channels),
+  from 560 to 23 (routing strips, equal gaps, Metal2 adjustment) and from
+  18 to 4 (half-density gap mouths). Detailed routing ends with no
+  violation, and sign-off's routing, DRC and LVS pass.
+
+Noted and left as they are: the `clk` tree's latency rose to 2.69 to
+3.08 ns (2.07 to 2.32 ns on run 008's build) with a long single-buffer
+trunk, and sign-off's setup slack fell from +0.224 to +0.073 ns; both meet
+their limits and their causes were not traced.
 
 Flat timing across a hierarchy does not apply: the block is one flat level
 with no hardened partition inside it, so sign-off's own timing of that level
 is its full timing.
+
+## Release 1.0
+
+Release 1.0 is the design at commit `bfe9be9` (RTL of `4f5d3cc`), tagged
+`v1.0` on the commit that adds this section; the commits between them change
+only records, documents and a project-own row of `signoff/pending` (the
+current-density row that run 009 cleared). Its sign-off is run 009:
+
+- `make signoff THREADS=8 FILL_JOBS=4 SIGNOFF_ARGS="-j 10 --record"` on a
+  clean checkout of `bfe9be9`: SIGNOFF PASS, 31 checks passed, every own
+  check and simulation passed, exit 0, 142 minutes.
+- `signoff run signoff/spello.toml --release -j 10` on the same build, with
+  the record of the first run committed: SIGNOFF PASS, 32 checks passed
+  (the record's 19 items among them), release mode, 94 minutes.
+
+What is not met: the flow's rule that global route ends with no overflow
+(4 edges, listed in `signoff/pending`, see Status).
 
 ## RTL freeze
 
