@@ -249,8 +249,11 @@ $(BUILD)/4_spares.odb: $(BUILD)/4_spares.inputs
 	cat $(BUILD)/4_spares.rpt
 
 # CLOCK TREES AND TIMING AFTER THEM
-# The tree builder spends skew on timing unless a limit bounds it.
-CLOCK_TREE_OPTIONS := -max_skew 0.2
+# The tree builder spends skew on timing unless a limit bounds it. Its slew
+# aim at the register clock pins is 0.16 ns at the slow corner, in place of
+# the 92.5 ps that it takes from the libraries (doc/floorplan.rst, Clock
+# trees).
+CLOCK_TREE_OPTIONS := -max_skew 0.2 -max_slew 0.16
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.inputs
 	$(PNR_ENV) INPUT=$(BUILD)/4_spares.odb OUTPUT=$@ REPORT=$(BUILD)/5_cts.rpt CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)" \
 	  $(PNR) $(PNR_FLAGS) -log $(BUILD)/5_cts.log flow/clock_tree.tcl > /dev/null
