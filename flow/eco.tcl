@@ -41,15 +41,15 @@ proc slack_table {label} {
 }
 
 # TIMING ON THE EXTRACTED ROUTES
-# Setup and hold are repaired to margins, because sign-off's extraction
-# and timer read a few tens of picoseconds apart from the flow's.
+# The routes are extracted and timed as sign-off extracts them (settings),
+# each corner at its own capacitance. Setup and hold are repaired to
+# margins over that: the router's timer reads a few per cent of path delay
+# later than sign-off's on the same SPEF, so the setup margin stands on
+# top of a gap in sign-off's favour (doc/floorplan.rst, Timing closure).
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
 proc extract_routes {} {
-  global extraction_rules
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $::env(SPEF)
-  read_spef $::env(SPEF)
+  extract_for_signoff $::env(SPEF)
 }
 extract_routes
 set failing [slack_table "before the ECO"]

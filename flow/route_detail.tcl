@@ -64,9 +64,8 @@ write_db $::env(OUTPUT)
 write_def $::env(DEF)
 
 # TIMING ON THE EXTRACTED ROUTES
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $::env(SPEF)
-read_spef $::env(SPEF)
+# Extracted and timed as sign-off does (settings).
+extract_for_signoff $::env(SPEF)
 set report [open $::env(REPORT) w]
 puts $report [format "route_seconds %d" $route_seconds]
 puts $report [format "router_violations %d" $violations]

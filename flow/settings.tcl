@@ -39,6 +39,78 @@ set modes {func shift mbist}
 set rc_settings $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
+# ROUTED PARASITICS AS SIGN-OFF READS THEM
+# Sign-off extracts the routed wires with the same rules, but with each via
+# cut at the technology LEF's resistance, where the platform's RC script
+# sets a tenth of it for the estimates and the database keeps that value.
+# It times the slow corner at maximum and the fast corner at minimum
+# capacitance: its SPEF files of run 009 carry a capacitance unit of
+# 1.12 pF and 0.88 pF, against 1 pF at the typical corner. The flow's
+# routed timing reads its own extraction the same way, scene by scene.
+set corner_capacitance {slow 1.12 fast 0.88}
+
+# Resistance of each cut layer in the technology LEF.
+proc lef_cut_resistances {lef} {
+  set file [open $lef r]
+  set text [read $file]
+  close $file
+  set found [dict create]
+  set name {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+      set name $layer
+      set cut 0
+      continue
+    }
+    if {$name eq {}} {
+      continue
+    }
+    if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> value]} {
+      dict set found $name $value
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> ended] && $ended eq $name} {
+      set name {}
+    }
+  }
+  if {![dict size $found]} {
+    error "parasitics: no cut layer with a resistance in $lef"
+  }
+  return $found
+}
+
+# Extracts the routes into SPEF (nominal), writes a copy for each corner
+# with the corner's capacitance unit, and has each mode's scene of that
+# corner read it.
+proc extract_for_signoff {spef} {
+  global tech_lef extraction_rules corner_capacitance modes
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} [lef_cut_resistances $tech_lef] {
+    set cut [$tech findLayer $layer]
+    if {$cut eq "NULL"} {
+      error "parasitics: the database has no layer $layer"
+    }
+    $cut setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $spef
+  set nominal [open $spef r]
+  set text [read $nominal]
+  close $nominal
+  dict for {corner factor} $corner_capacitance {
+    set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" scaled]
+    if {$count != 1} {
+      error "parasitics: $spef has no capacitance unit of 1 PF"
+    }
+    set copy [open [file rootname $spef]_$corner.spef w]
+    puts -nonewline $copy $scaled
+    close $copy
+    foreach mode $modes {
+      read_spef -corner ${mode}_$corner [file rootname $spef]_$corner.spef
+    }
+  }
+}
+
 # SYNTHESIS
 # Scan flops come from the swap after the floorplan, and the plain gate from
 # the clock_gate wrapper only.

@@ -44,7 +44,10 @@ switch $parasitics {
     estimate_parasitics -global_routing
   }
   spef {
-    read_spef $::env(SPEF)
+    # The corner copies that extract_for_signoff writes beside the SPEF.
+    foreach corner {slow fast} {
+      read_spef -corner ${mode}_$corner [file rootname $::env(SPEF)]_$corner.spef
+    }
   }
   default {
     error "timing: unknown parasitics $parasitics"
