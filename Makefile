@@ -39,7 +39,8 @@ gds: $(BUILD)/6_final.gds
 # Cells, sinks, levels, latency and skew of each clock at the slow corner,
 # from the tree's database on placement estimates. A routed database is read
 # with its SPEF (CLOCK_REPORT_INPUT=$(BUILD)/6_final.odb
-# CLOCK_REPORT_SPEF=$(BUILD)/6_eco.spef).
+# CLOCK_REPORT_SPEF=$(BUILD)/6_eco_slow.spef, the ECO's extraction at the
+# slow corner's capacitance, as sign-off reads it).
 CLOCK_REPORT_INPUT ?= $(BUILD)/5_cts.odb
 CLOCK_REPORT_SPEF ?=
 CLOCK_REPORT ?= $(basename $(CLOCK_REPORT_INPUT))_clocks.rpt

@@ -569,9 +569,10 @@ Clock trees
 ~~~~~~~~~~~
 
 The tree builder runs on the functional constraints. The leaves drive at
-most 8 pins, which is the fanout limit of the Liberty files, and the trees
-are built of ``buf_2`` to ``buf_16`` with a ``buf_16`` at each root. The
-clock muxes, the clock gates and the two lockup latches are part of the
+most 8 pins, which is the fanout limit of the Liberty files
+(``default_max_fanout``, which sign-off applies to clock nets too), and the
+trees are built of ``buf_2`` to ``buf_16`` with a ``buf_16`` at each root.
+The clock muxes, the clock gates and the two lockup latches are part of the
 trees, so in scan shift ``tck`` reaches every flop through the same tree as
 ``clk`` and ``reg_clk`` do in func.
 
@@ -589,6 +590,82 @@ later than its earliest read-data register, and ``build/spello/5_cts.rpt``
 lists both arrivals for every macro. After the tree each macro's clock
 arrives about 0.5 to 0.6 ns before its read-data registers at the slow
 corner.
+
+The ``clk`` tree from the floorplan
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``clk`` has 19,587 flops, 152 clock gates and 39 SRAM clock pins, spread
+over the whole core of 3,308 x 2,068 um. Its port sits on the south edge at
+x = 2,494 um: west of x = 2,390 um the south edge is taken by the south
+macro row, and the clock and reset ports stand together east of it. The
+clock mux is placed beside the port. The flop farthest from the port, at
+the north-west corner, is about 4,500 um away along the rows and columns.
+
+The figures below come from trials of the tree stage alone on run 009's
+placed database (``4_spares.odb``), judged by the clock report on placement
+estimates (``runs/010_tree_trials.rst``); the routed figures of the chosen
+tree are in the run records.
+
+- *Trunk.* Run 009's tree reached the middle of the core only after 1.42 ns:
+  its levels 2 to 6 were single ``buf_16`` driving 930 to 1,870 um each,
+  by way of the east edge (6,500 um of net for 2,000 um of distance). A
+  ``buf_16`` drives 600 to 1,000 um of clock wire in 0.17 to 0.22 ns at the
+  slow corner, so the distance alone costs about 0.9 ns, the port buffer and
+  mux 0.35 ns, a clock gate 0.25 ns and the buffers below it about 0.35 ns:
+  a floor of about 1.9 ns for the latest register. A scripted trunk of
+  three ``buf_16`` round the macros from the mux to the centre of the
+  flops' bounding box, (1,655, 1,047) um, brought the clock there at
+  0.92 ns. The tree builder then hung its top clusters from that point on
+  nets of 1,800 to 2,900 um and padded the near ones, so the latest
+  register gained only 0.19 ns (3.075 against 3.269 ns), and with the slew
+  aim below it lost 0.23 ns (3.022 against 2.789 ns). A single ``buf_16``
+  at the mux output, in place of the mux driving the first net itself, also
+  lost (2.891 against 2.789 ns). The flow
+  therefore builds no trunk of its own: the tree builder starts at the mux.
+- *Leaf clusters.* The fanout limit of 8 sets the cluster size. The slew
+  limit sets the leaf buffer: sign-off allows 150 ps at the clock pins at
+  the typical corner, and run 009 read 110.9 ps at the slow corner where
+  sign-off read 70.6 ps at typical (a ratio of 0.64). The builder's default
+  aim of 92.5 ps at the slow corner (about 60 ps at typical) makes it drive
+  most clusters with ``buf_4``, which took 17.7 of the 25.3 mW of clock
+  power in run 009 (sign-off's power by instance: 7.2 mW internal,
+  10.5 mW switching). An aim of 0.16 ns at the slow corner, about 0.10 ns
+  at typical, leaves a third of the limit for routing and lets a ``buf_2``
+  drive a cluster of 8 flops: 2,081 of the tree's buffers are ``buf_2``
+  (190 before), the tree
+  lost three levels, and the latest register came 0.48 ns earlier
+  (2.789 ns). Aims of 0.14, 0.18 and 0.20 ns gave 3.250, 2.975 and
+  3.283 ns: the builder's result moves by a few tenths of a nanosecond from
+  one setting to the next, so the chosen aim is the one measured best, not
+  a trend.
+- *Clock gates.* The placer puts a gate by its enable logic, since the
+  clock is ideal there: the median gate stands 286 um from the centre of
+  its flops (90% within 483 um), and its flops span 769 um (median
+  bounding box half-perimeter), because a gated register is often a wide
+  word spread along a lane or a macro's pin edge. The builder reaches each
+  gate about 1.0 to 1.1 ns before its last register and builds two to three
+  levels below it. Moving every gate to the centre of its flops before the
+  tree (42,600 um in all) made the latest register later (3.470 ns), so the
+  gates stay where the placer puts them.
+- *SRAM clock pins.* Their place in the tree is set by the rule below: a
+  macro is clocked from the net ahead of its read clock gate.
+- *Wire model.* The builder's estimates did not follow a clock wire model
+  taken from run 009's routed clock nets (63% of their 636 mm on Metal4 and
+  Metal5, about 1.1 ohm/um against the estimate's 2.5 ohm/um): the tree came
+  out the same. That is why the routed skew grows: the builder pads near
+  sinks with wire, which routes faster on the upper metals than it
+  estimates, so their registers arrive earlier after routing (run 009:
+  skew 0.226 ns on the tree's estimates, 0.388 ns routed).
+
+``tck`` has 24 levels for 53 flops because its first 15 buffers are a
+single delay chain beside the port (about 1.7 ns). In scan shift every flop
+runs on ``tck`` and the shift constraints time all paths within it, among
+them those between the test data register and the BIST start and result
+registers of the core, which ``tck`` reaches through the clock muxes and the
+whole ``clk`` tree. The chain balances the test data register against
+those registers, which costs 15 small buffers in place of a hold delay on each such
+path. It is not a fault, it shortens with the ``clk``
+latency, and ``tck`` clock buffers took 0.08 mW in run 009's workload.
 
 Once the tree is built, the constraints of all three modes are read again,
 each with a slow and a fast scene, so that setup and hold repair see scan
@@ -640,15 +717,76 @@ Detailed route and ECO
 
 Signals are routed on Metal1 to Metal5 on 8 threads whatever ``THREADS``
 is, because the router's result depends on its thread count. The routes are
-extracted with the platform's rules into ``5_route.spef``. The ECO reads
-the extracted routes, and if any scene has less than 50 ps of setup or
-30 ps of hold slack it takes out the decap and fill cells, repairs slew and
-load, then setup and hold to those margins, legalizes, puts the decap and
-fill back and routes the touched nets again. The margins cover the few tens
-of picoseconds by which sign-off's extraction and timer read apart from the
-flow's. A clean database is
-written back as it was read (checked on the back-end run's own
-``6_eco.odb``, which came back with no cell added).
+extracted as sign-off extracts them (Timing closure, below) into
+``5_route.spef``, with a copy for each corner beside it. The ECO reads the
+extracted routes, and if any scene has less than 50 ps of setup or 30 ps of
+hold slack it takes out the decap and fill cells, repairs slew and load,
+then setup and hold to those margins, legalizes, puts the decap and fill
+back and routes the touched nets again. A clean database is written back as
+it was read (checked on the back-end run's own ``6_eco.odb``, which came
+back with no cell added).
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Up to run 009 the ECO closed to a figure that sign-off did not see: on run
+009's database the ECO read +0.176 ns of setup at the slow corner and
+sign-off +0.073 ns. The two were taken apart on run 009's final database,
+one item at a time, with the router's timer on the functional constraints
+at the slow corner (``runs/010_tree_trials.rst``):
+
+.. list-table:: Worst setup slack of run 009's final database, func, slow corner (ns)
+   :header-rows: 1
+
+   * - Parasitics
+     - Timer
+     - Slack
+   * - the ECO's own: via cuts at 2 ohm, nominal capacitance
+     - router
+     - +0.176
+   * - via cuts at the LEF's 20 ohm (TopVia1 4 ohm), nominal capacitance
+     - router
+     - +0.154
+   * - the ECO's own, capacitance unit 1.12 pF
+     - router
+     - -0.177
+   * - via cuts at the LEF's values, capacitance unit 1.12 pF
+     - router
+     - -0.201
+   * - sign-off's slow-corner SPEF
+     - router
+     - -0.135
+   * - sign-off's slow-corner SPEF
+     - sign-off
+     - +0.073
+
+- *Extraction.* The platform's RC script sets the via cuts to a tenth of the
+  technology LEF's resistance for its estimates, and the database keeps that
+  value, so the flow's extraction used it. Sign-off takes the LEF's values:
+  0.02 ns on the worst path.
+- *Corner capacitance.* Sign-off times the slow corner at maximum and the
+  fast corner at minimum capacitance, written as a capacitance unit of
+  1.12 pF and 0.88 pF in its SPEF files. The ECO read the nominal
+  capacitance at both: 0.35 ns on the worst path, the whole gap and more.
+- *Extractor.* On the same wires the router's extractor reads 4% more
+  capacitance than sign-off's (1,091 against 1,048 pF over all nets at
+  nominal): 0.07 ns against the flow.
+- *Timer.* On sign-off's own SPEF the router's timer reads 0.21 ns less
+  slack than sign-off's on this path: each stage comes out 1 to 3% slower
+  (the arrival at the endpoint 9.921 against 9.721 ns). Both read the
+  same constraints, derates and uncertainty included; path pessimism
+  removal credits 0.141 ns in the router's timer and 0.118 ns in
+  sign-off's on this path.
+
+The flow now extracts the routes as sign-off does (``extract_for_signoff``
+in ``flow/settings.tcl``): the cut layers get the LEF's resistance, the
+nominal SPEF is written, and each mode's slow and fast scene reads a copy
+with the corner's capacitance unit. The ECO keeps its margins of 50 ps
+setup and 30 ps hold on that reading, which now stands about 0.2 ns on the
+safe side of sign-off for setup. On run 009's detailed routes the new ECO
+started from -0.201 ns, repaired to +0.065 ns with 409 cells, and sign-off's
+slack check read +0.273 ns setup and +0.071 ns hold on the result, against
++0.073 and +0.066 ns for run 009's own ECO.
 
 .. list-table:: Results of the back-end run (run 005)
    :header-rows: 1
