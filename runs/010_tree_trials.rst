@@ -28,7 +28,7 @@ earliest. These are estimates on placement, not routed figures.
      - Skew (ns)
      - Net capacitance (pF)
    * - base
-     - none (``-max_skew 0.2``)
+     - none (skew bound 0.2 ns)
      - 3,411 (190)
      - 15
      - 3.045 to 3.269

@@ -109,3 +109,23 @@ otherwise.
      - 0 router violations, 0 kit DRC markers
      - die 6.956
      - 009_signoff_pass.rst
+   * - 010
+     - ``ff7933a`` flow on run 009's databases (RTL ``4f5d3cc``)
+     - tree-stage trials on the placement; ECO with sign-off's extraction on the detailed routes, sign-off slack check only
+     - sign-off +0.273 after the new ECO (run 009's routes)
+     - 0
+     - sign-off +0.071
+     - not run
+     - not run
+     - die 6.956
+     - 010_tree_trials.rst
+   * - 011
+     - ``a722965`` (RTL ``4f5d3cc``)
+     - ``make signoff`` from a clean checkout; flow, own checks and simulations pass; sign-off stopped after 24 checks: 23 passed, ``rebuilt`` failed on release 1.0's committed views
+     - sign-off +0.177 (+0.120 after the ECO, sign-off's extraction)
+     - 0
+     - sign-off +0.076
+     - 4 edges at global route
+     - 0 router violations; sign-off DRC not run
+     - die 6.956
+     - 011_tree_and_eco.rst
