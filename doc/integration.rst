@@ -40,7 +40,7 @@ Test
 - ``test_mode`` and ``scan_en`` are low in functional operation. In scan test
   ``test_mode`` is held high for the whole test and every flop runs on
   ``tck``. There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``, 15 of
-  1,219 flops and one of 1,213 (run 009); chains that cross from one clock
+  1,219 flops and one of 1,213 (run 012); chains that cross from one clock
   domain to another do so through a lockup latch. The 222 spare flops are on
   no chain.
 
@@ -60,7 +60,7 @@ Outline, supplies and keep-outs
   and 580.08, 1,700.08 and 2,780.08 um (VSS). These twelve points are the
   sources of the block's IR drop and current-density figures; other taps
   are not covered by them.
-- Power: 136 mW at the typical corner on the workload (run 009, see the README).
+- Power: 131 mW at the typical corner on the workload (run 012, see the README).
 
 Spare cells
 -----------
@@ -68,9 +68,9 @@ Spare cells
 There are 111 spare groups, each of 11 cells: one each of ``sdfrbpq_1``,
 ``nand2_2``, ``nor2_2``, ``inv_4``, ``mux2_2``, ``buf_4``, ``a21oi_2`` and
 ``xor2_1``, and the set begun again, with ``tielo`` cells holding their
-inputs low (at most 8 inputs a tie). They make 1.45% of the final cell
+inputs low (at most 8 inputs a tie). They make 1.47% of the final cell
 area (1.53% of the cell area when they are placed, before the clock trees
-and repair), and every flop has a group within 186.0 um (run 009). The groups sit on a grid
+and repair), and every flop has a group within 185.7 um (run 012). The groups sit on a grid
 of about 250 um, with extra groups where a flop was out of reach. Each
 spare flop is clocked from the ungated clock of the nearest flop; its other
 inputs, reset included, are tied low like every other spare input. The cells are named ``spare_<group>_<index>`` and
@@ -173,7 +173,8 @@ The chip netlist holds the block as ``u_spello``, a flop driving
 ``pix_ready`` and a tie cell on ``test_mode`` and ``scan_en``. The block is
 placed FIRM with 100 um of margin and each cell 20 um outside the pin it
 serves. Clocks are ideal, so OpenROAD takes the model's clock tree path arcs
-(2.01 to 2.86 ns on ``clk`` at the slow corner and zero input slew, run 009) as the
+(1.60 to 2.35 ns on ``clk`` at the slow corner and zero input slew, run 012;
+2.01 to 2.86 ns in release 1.0) as the
 insertion delay that the chip's tree must match at the block.
 
 An output pin without a net is counted but does not fail the SPEF check. In
@@ -194,15 +195,16 @@ the 5% late derate would move the ``clk`` clock-to-out figures (about
 3.9 ns) by some 190 ps, and a model of another corner moves every figure by
 far more, so both fail. The tolerance must also cover the difference
 between two timers, because the router's timer writes the model and
-OpenROAD reads it. On run 009's views, 563 of the 565 figures agree within
-4 ps at the slow and typical corners and 564 at the fast corner. The others
-are the hold slacks of ``tdr_sel`` and ``tdr_update``, lower on the model
-than on the flat block in OpenROAD by 34 ps (slow), 21 ps (typical) and
-15 ps (fast, ``tdr_update`` alone). On run 007's views the cause was read
-on their path: the two timers gave one ``sg13g2_a22oi_1`` a delay of 0.102
-and 0.131 ns, and the router's own flat timing gave exactly the model's
-figure, so the model is the more pessimistic of the two there. That path
-was not read again on run 009's views.
+OpenROAD reads it. On run 012's views, 563 of the 565 figures agree within
+4 ps at the slow corner and 564 at the typical and fast corners. The others
+are the hold slacks of ``tdr_update`` (all three corners) and ``tdr_sel``
+(slow), lower on the model than on the flat block in OpenROAD by 35 and
+24 ps (slow), 21 ps (typical) and 15 ps (fast); release 1.0's views gave
+34, 21 and 15 ps. On run 007's views the cause was read on their path: the
+two timers gave one ``sg13g2_a22oi_1`` a delay of 0.102 and 0.131 ns, and
+the router's own flat timing gave exactly the model's figure, so the model
+is the more pessimistic of the two there. That path was not read again on
+the later views.
 
 Two properties of the model matter to the chip's constraints:
 
@@ -224,7 +226,7 @@ of no LEF pin, both naming ``reg_irq``, and the target passes only then.
 Results
 ~~~~~~~
 
-.. list-table:: Read-in of run 009's views (LEF MD5 3d3342cd35df) at the slow, typical and fast corners
+.. list-table:: Read-in of run 012's views (LEF MD5 8d6a08203005) at the slow, typical and fast corners
    :header-rows: 1
 
    * - Part
@@ -235,26 +237,25 @@ Results
        Obstructions cover the whole outline on Metal1 to TopMetal1. 82 VDD
        and 83 VSS straps cross the block on TopMetal1 at a 40 um pitch.
    * - chip, slow
-     - links and places, with setup slack 5.972, 7.187 and 4.466 ns and
-       hold slack 1.786, 0.845 and 3.550 ns through ``pix_data[0]``,
+     - links and places, with setup slack 5.435, 6.950 and 4.170 ns and
+       hold slack 2.209, 1.019 and 3.782 ns through ``pix_data[0]``,
        ``plate_data[0]`` and ``pix_ready``
    * - chip, typical
-     - setup 6.516, 7.313 and 4.847 ns, hold 1.107, 0.495 and 2.930 ns
+     - setup 6.183, 7.172 and 4.664 ns, hold 1.363, 0.579 and 3.053 ns
    * - chip, fast
-     - setup 6.824, 7.357 and 5.047 ns, hold 0.712, 0.298 and 2.598 ns
+     - setup 6.612, 7.309 and 4.968 ns, hold 0.900, 0.337 and 2.664 ns
    * - netlist
-     - 110,638 instances and 341 ports, 110,629 of 110,629 nets annotated
+     - 110,675 instances and 341 ports, 110,666 of 110,666 nets annotated
        from each corner's SPEF
    * - model
-     - 565 slacks compared at each corner; worst delta -34.2 ps (slow,
-       ``tdr_sel`` hold), -20.8 ps (typical, ``tdr_sel`` hold) and -14.8 ps
-       (fast, ``tdr_update`` hold)
+     - 565 slacks compared at each corner; worst delta -34.6 ps (slow),
+       -20.7 ps (typical) and -14.7 ps (fast), each ``tdr_update`` hold
    * - GDS
      - one top cell ``spello``, bounding box and boundary equal to the LEF
        outline, 343 labels, one for every LEF pin, each on its pin
    * - run time
-     - 281 s for the three corners side by side (193 to 208 s each in the
-       block session), within ``make signoff`` of run 009
+     - 296 s for the three corners side by side (202 to 217 s each in the
+       block session), within ``make signoff`` of run 012
 
 The three SDC views are not read by the read-in; the chip session applies
 its own constraints and ``ports.sdc``.

@@ -99,55 +99,55 @@ Each figure names the commit it was run on.
      - Commit
    * - Sign-off bench (Verilator), 12 runs
      - pass; ``candidate_cycles`` 12,154, ``pixel_stall_cycles`` 0
-     - run 009 (``bfe9be9``)
+     - run 012 (``6403e8a``)
    * - Sign-off mutants, draw 1
      - pass, 27 of 30 caught, 20 of 20 in control logic; 2 more proved
        equivalent in run 005
-     - run 009
+     - run 012
    * - Sign-off mutants, draw 2 (``--seed 2``)
      - pass, 26 of 30 caught, 17 of 20 in control logic
      - ``4f5d3cc`` with the tests of the ``forwarding`` case and the
        stronger ``bist`` and ``reset_reg`` runs
    * - Sign-off coverage
      - pass, 98.7% of lines, 97.5% of branches
-     - run 009
+     - run 012
    * - Sign-off gate simulation, synthesized and final netlists
      - pass, 24 of 24 items
-     - run 009
+     - run 012
    * - Sign-off structure and crossings, final netlist
      - pass (7 of 7 and 13 of 13 items)
-     - run 009
+     - run 012
    * - Sign-off equivalence (synthesized against final netlist) and RTL
        against the final netlist
      - pass; 1,195 of 64,026 compare points of the RTL comparison rest on
        20,000 random cycles, not on a proof
-     - run 009
+     - run 012
    * - Equivalence proof of the routed netlist by the equivalence checker (see ``tools/``) (``make equiv``, also in CI)
      - EQUIVALENT, 6,018 of 6,018 compare points
-     - run 009
+     - run 012
    * - Unit benches (``make unit-tests``)
      - 10 of 10 pass
      - ``424ae59``
    * - Scan shift simulation (``make scan-sim``)
      - all 16 chains shift with their exact length and order, placed and
        final netlists
-     - run 009
+     - run 012
    * - Reset X check (``make xsim``, ``make xsim-netlist``)
      - 14 control outputs known for 600 cycles after reset, RTL and netlist
-     - run 009
+     - run 012
    * - Supply current density (``scripts/check_current.py``)
-     - pass: Metal1 0.85, Metal5 0.87, TopVia1 0.64, TopMetal1 0.54 times
-       the allowed density (run 007: Metal1 1.25, failed)
-     - run 009
+     - pass: Metal1 0.76, Metal5 0.84, TopVia1 0.62, TopMetal1 0.52 times
+       the allowed density (run 009: Metal1 0.85; run 007: 1.25, failed)
+     - run 012
    * - Memory BIST on the final netlist (``make bist-sim``, ``make bist-faults``)
      - 24 of 24 macros pass; 5 of 5 planted faults reported as their macro alone
-     - run 009
+     - run 012
    * - Integrator's read-in of the views (``make integrator``)
      - pass at the slow, typical and fast corners; fails on its damaged LEF
-     - run 009
+     - run 012
    * - Well gap at the SRAMs (``scripts/check_well_gap.py``)
-     - pass, closest cell 2.270 um
-     - run 009
+     - pass, closest cell 2.275 um
+     - run 012
 
 Of draw 1's three survivors, two (a read clock-gate enable stuck on, and the
 extractor macro's BIST write bit stuck on) change no output, because a macro

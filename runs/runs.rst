@@ -129,3 +129,13 @@ otherwise.
      - 0 router violations; sign-off DRC not run
      - die 6.956
      - 011_tree_and_eco.rst
+   * - 012
+     - ``6403e8a`` (RTL ``4f5d3cc``)
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS (31 checks), every own check passes, exit 0; release 1.1
+     - sign-off +0.177 (+0.120 after the ECO, sign-off's extraction)
+     - 0
+     - sign-off +0.076
+     - 4 edges at global route
+     - 0 router violations, 0 kit DRC markers
+     - die 6.956
+     - 012_release_1_1.rst

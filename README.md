@@ -6,59 +6,68 @@ components in a vertical-edge density map, reads each candidate's window back
 over a 64-bit AXI4 read master, votes its tilt and slant in 12 Hough lanes and
 sends a 192 x 48 rectified plate on a 64-bit valid/ready stream. It is one
 flat block, `spello`, in IHP SG13G2 at 130 MHz at the slow corner, with 24
-SRAM macros. Run 009, one `make signoff` from a clean checkout of `bfe9be9`,
-gives **SIGNOFF PASS** (31 checks) with every own check passing, and the
-release run on the same build gives **SIGNOFF PASS** (32 checks, the
-record among them). This is **release 1.0**
-(see below). One flow rule is not met: global route still overflows on 4
-gcell edges before detailed routing, which then ends with no violation. RTL
-freeze is declared at `4f5d3cc`.
+SRAM macros. Run 012, one `make signoff` from a clean checkout of `6403e8a`,
+gives **SIGNOFF PASS** (31 checks) with every own check passing; the
+release run on the same build had not ended when this was written. This is **release 1.1** (see
+Releases): the `clk` tree rebuilt for power and setup margin, with the ECO
+closing on sign-off's extraction. Two of release 1.1's clock targets are
+missed and listed in `signoff/pending`: register latency (2.62 ns against
+2.2) and register skew (0.282 ns against 0.200). One flow rule is not met
+either: global route still overflows on 4 gcell edges before detailed
+routing, which then ends with no violation. RTL freeze is declared at
+`4f5d3cc`.
 
-![Routed design, Metal4 and Metal5 signal routes, run 009](runs/009_routed.png)
+![Routed design, Metal4 and Metal5 signal routes, run 012](runs/012_routed.png)
 
 ## Targets and results
 
-Figures are from run 009: `make signoff THREADS=8` on a clean checkout of
-`bfe9be9` (RTL of `4f5d3cc`) with the whole sign-off run and `--record`,
+Figures are from run 012: `make signoff THREADS=8` on a clean checkout of
+`6403e8a` (RTL of `4f5d3cc`) with the whole sign-off run and `--record`,
 and the release run `signoff run --release` on that build
-(`runs/009_signoff_pass.rst`). Run records are in `runs/`.
+(`runs/012_release_1_1.rst`). The clock report's figures are from run 011,
+whose final database is byte for byte run 012's
+(`runs/011_tree_and_eco.rst`). Run records are in `runs/`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, slow corner | 7.692 ns | sign-off setup slack +0.073 ns, slack passes 63 of 63 items; routed WNS +0.176 ns after the ECO | run 009 |
-| Hold, fast corner | 0 | sign-off hold slack +0.066 ns; +0.076 ns after the ECO | run 009 |
-| Scan shift clock | 50 ns | sign-off setup slack +18.5 ns | run 009 |
-| Candidate cycles (workload) | at most 12,800 (specification, 12 lanes) | 12,154 | sign-off bench, run 009 |
-| Pixel stall cycles (workload) | 0 | 0 | sign-off bench, run 009 |
-| Outline | die at most 6,960,000 um2 (specification, at RTL freeze), about 1.6:1 | 6,956,317 um2 (3,327.84 x 2,090.34 um), 1.59:1 | run 009 |
-| Utilization | 62% | 62.0% at the floorplan | run 009 |
-| Cells | planned about 87,000 at 12 lanes (an estimate; the requirements' 105,000 and 22 macros are at 10 lanes), ceiling 210,000 | 86,647 synthesized, 24 macros | run 009 |
-| Global route | no overflow | **4 edges** after the clock trees, one or two tracks over the adjusted capacity (18 in run 008, 23 in run 007); listed in `signoff/pending` | run 009 |
-| Routing, antennas | no violation | 0 router violations, 0 unrouted nets, 0 antenna violations; sign-off routing and antenna pass (0 opens, 0 shorts, 0 rule violations of 110,645 signal nets) | run 009 |
-| Read-data registers | at their DOUT pins, within 30 um | 1,088, farthest 11.3 um; every DOUT net ends on D pins alone | floorplan check, run 009 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | sign-off electrical passes (28 of 28) | run 009 |
-| Clock slew and port skew | sign-off limits | sign-off clocks passes (27 of 27); 3,488 clock buffers (3,596 in run 007) | run 009 |
-| Spare cells | about 1.5%, every flop within 200 um | 1.45% of the final cell area, farthest flop 186.0 um | run 009 |
-| Decap | at least 60% of empty sites | 91.9% | run 009 |
-| Fill | density rules on every layer | every layer in range (own check); sign-off DRC passes | run 009 |
-| NWell gap at the SRAMs | 1.8 um (NW.b1) | closest cell 2.270 um (own check); sign-off DRC no marker | run 009 |
-| Power (workload, typical) | reported | 135.6 mW at the typical corner (clock 25.3, macros 40.6, leakage 0.12) | run 009 |
-| Static IR drop | 1.6% at the workload's power | VDD 0.67%, VSS 0.67% | run 009 |
-| Supply current density | 70% of the DC limit at 1.25 times the workload's current | passes on every layer and via: Metal1 0.85 of the allowed density (1.25 in run 007, 1.95 in run 006), Metal5 0.87, TopVia1 0.64, TopMetal1 0.54 (own check) | run 009 |
-| Gate-level simulation | every bench run passes | 24 of 24 items, synthesized and final netlists | run 009 |
-| Memory BIST, final netlist | every macro passes through the test data register | 24 of 24 macros pass; 5 planted stuck bits (one per master) each reported as its macro alone | `make bist-sim bist-faults`, run 009 |
-| Equivalence | netlists equal to the RTL | sign-off equiv and rtl pass; the equivalence checker (see `tools/`) proves the final netlist | run 009 |
-| Coverage | 90% of lines and branches | 98.7% of lines, 97.5% of branches | run 009 |
-| Mutants | 26 of 30, 14 of 20 in control | draw 1: 27 of 30, 20 of 20 in control | run 009 |
-| LVS | no waiver | pass (14 of 14 items; 284,451 instances, 111,868 nets) | run 009 |
-| DRC | no waiver | pass, 0 markers (590 rules and density; the kit's extra rules not run, the SRAMs black boxes) | run 009 |
-| Hand-off views | read in by the integrator without change | `make integrator` passes at the slow, typical and fast corners: LEF, Liberty, netlist with SPEF (110,629 of 110,629 nets), GDS; model within 34.2, 20.8 and 14.8 ps of the block at 565 port slacks; committed LEF and Liberty equal the build's (sign-off rebuilt passes, 4 of 4) | run 009 |
+| Core clock, slow corner | 7.692 ns | sign-off setup slack +0.177 ns (release 1.0: +0.073), slack passes 63 of 63 items; +0.120 ns after the ECO, which now reads sign-off's extraction | run 012 |
+| Setup margin (release 1.1) | at least +0.150 ns at sign-off, func and mbist | +0.177 ns | run 012 |
+| Hold, fast corner | 0 | sign-off hold slack +0.076 ns; +0.048 ns after the ECO, whose hold margin is 30 ps | run 012 |
+| Scan shift clock | 50 ns | sign-off setup slack +20.1 ns | run 012 |
+| `clk` register skew (release 1.1) | at most 0.200 ns | **0.282 ns** (0.388 in release 1.0) by the clock report on the ECO's SPEF, 0.271 ns on sign-off's; listed in `signoff/pending` | run 011 |
+| `clk` register latency (release 1.1) | at most 2.2 ns | **2.621 ns** latest (3.076 in release 1.0) by the clock report on the ECO's SPEF, 2.692 ns on sign-off's; listed in `signoff/pending` | run 011 |
+| Clock network power (release 1.1) | at most 22.8 mW | 20.88 mW (25.34 in release 1.0), sign-off's clock power | run 012 |
+| Power (workload, typical) | not above 135.6 mW (release 1.1) | 130.5 mW at the typical corner (clock 20.9, macros 40.6, leakage 0.12) | run 012 |
+| Candidate cycles (workload) | at most 12,800 (specification, 12 lanes) | 12,154 | sign-off bench, run 012 |
+| Pixel stall cycles (workload) | 0 | 0 | sign-off bench, run 012 |
+| Outline | die at most 6,960,000 um2 (specification, at RTL freeze), about 1.6:1 | 6,956,317 um2 (3,327.84 x 2,090.34 um), 1.59:1 | run 012 |
+| Utilization | 62% | 62.0% at the floorplan | run 012 |
+| Cells | planned about 87,000 at 12 lanes (an estimate; the requirements' 105,000 and 22 macros are at 10 lanes), ceiling 210,000 | 86,647 synthesized, 24 macros | run 012 |
+| Global route | no overflow | **4 edges** after the clock trees (Metal2 1, Metal4 3), one or two tracks over the adjusted capacity, as many as in release 1.0; listed in `signoff/pending` | run 012 |
+| Routing, antennas | no violation | 0 router violations, 0 unrouted nets, 0 antenna violations; sign-off routing and antenna pass (0 opens, 0 shorts, 0 rule violations of 110,682 signal nets) | run 012 |
+| Read-data registers | at their DOUT pins, within 30 um | 1,088, farthest 11.3 um; every DOUT net ends on D pins alone | floorplan check, run 012 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | sign-off electrical passes (28 of 28) | run 012 |
+| Clock slew and port skew | sign-off limits | sign-off clocks passes (27 of 27); largest clock-pin slew 101.3 ps at typical (limit 150); 3,480 clock buffers | run 012 |
+| Spare cells | about 1.5%, every flop within 200 um | 1.47% of the final cell area, farthest flop 185.7 um | run 012 |
+| Decap | at least 60% of empty sites | 91.9% | run 012 |
+| Fill | density rules on every layer | every layer in range (own check); sign-off DRC passes | run 012 |
+| NWell gap at the SRAMs | 1.8 um (NW.b1) | closest cell 2.275 um (own check); sign-off DRC no marker | run 012 |
+| Static IR drop | 1.6% at the workload's power | 0.65% (7.8 mV) | run 012 |
+| Supply current density | 70% of the DC limit at 1.25 times the workload's current | passes on every layer and via: Metal1 0.76 of the allowed density, Metal5 0.84, TopVia1 0.62, TopMetal1 0.52 (own check) | run 012 |
+| Gate-level simulation | every bench run passes | 24 of 24 items, synthesized and final netlists | run 012 |
+| Memory BIST, final netlist | every macro passes through the test data register | 24 of 24 macros pass; 5 planted stuck bits (one per master) each reported as its macro alone | `make bist-sim bist-faults`, run 012 |
+| Equivalence | netlists equal to the RTL | sign-off equiv and rtl pass; the equivalence checker (see `tools/`) proves the final netlist | run 012 |
+| Coverage | 90% of lines and branches | 98.7% of lines, 97.5% of branches | run 012 |
+| Mutants | 26 of 30, 14 of 20 in control | draw 1: 27 of 30, 20 of 20 in control | run 012 |
+| LVS | no waiver | pass (14 of 14 items; 286,643 instances, 111,905 nets) | run 012 |
+| DRC | no waiver | pass, 0 markers (590 rules and density; the kit's extra rules not run, the SRAMs black boxes) | run 012 |
+| Hand-off views | read in by the integrator without change | `make integrator` passes at the slow, typical and fast corners: LEF, Liberty, netlist with SPEF (110,666 of 110,666 nets), GDS; model within 34.6, 20.7 and 14.7 ps of the block at 565 port slacks; committed LEF and Liberty equal the build's (sign-off rebuilt passes, 4 of 4) | run 012 |
 
 ## Status
 
-Run 009 is SIGNOFF PASS for `spello`, `make signoff` exits 0, and the
-release run on its build gives SIGNOFF PASS. The block is signed off as
-release 1.0, with the one open flow rule below.
+Run 012 is SIGNOFF PASS for `spello` and `make signoff` exits 0; the
+release run on its build had not ended when this was written. The block is signed off as
+release 1.1, with the open items below.
 
 Closed:
 
@@ -66,58 +75,117 @@ Closed:
   bit-exact reference model and its cases.
 - Full-size RTL of every unit, 24 macros behind wrappers, `LANES` at 12.
 - Self-checking top-level testbench (12 runs, and a BIST read-out run):
-  sign-off bench, coverage and mutants pass.
+  sign-off bench, coverage and mutants pass. The bench and its case
+  folders are locked limits: sign-off's lock check holds them equal to the
+  locked copies, so the workload behind the power figures is fixed.
 - Flow from synthesis to a filled GDS and the hand-off views, with scan,
   clock trees, spares, decap, an ECO stage and fill. `make signoff` runs
   every stage, the own checks and simulations, the proof of the final
   netlist, memory BIST on the final netlist with its planted faults, the
   integrator's read-in at three corners and the whole sign-off.
-- DRC NW.b1 and TM1.c of run 005: no marker since run 006.
-- Supply current density: the tapped TopMetal1 straps feed the rows only
-  through the Metal5 row straps (run 009; `doc/floorplan.rst`, Power grid).
-- Read-data registers and clock buffers (runs 006 and 007).
+- Release 1.1's clock network: 20.9 mW of clock power (25.3 mW in release
+  1.0), 130.5 mW in all (135.6), with the tree builder's slew aim at the
+  register clock pins set from the clock slew limit (`doc/floorplan.rst`,
+  Clock trees).
+- Timing closure: the ECO reads the routes as sign-off extracts them (via
+  cuts at the LEF's resistance, each corner at its capacitance), and
+  sign-off's setup slack is +0.177 ns (+0.073 ns in release 1.0), hold
+  +0.076 ns. The correlation is in `doc/floorplan.rst` (Timing closure).
+- `tck`'s 24 levels in release 1.0 are a delay chain that balances the test
+  data register against the core's registers in scan shift, not a fault
+  (19 levels in release 1.1).
+- DRC NW.b1 and TM1.c of run 005: no marker since run 006. Supply current
+  density passes on every layer (run 009 on; Metal1 0.76 of the allowed
+  density in run 012).
 - CI runs the test command and the flow through detailed routing and its
   ECO. It fails on an unrouted net, and on a router violation or a negative
   slack after the ECO that `signoff/pending` does not list; the equivalence
   checker then proves the final netlist equal to the RTL. A clean-clone
-  rehearsal of `.ci/run` passed at `bfe9be9` in 32 minutes, on a machine
-  shared with run 009's flow (24.5 minutes alone at `9a37eef`).
+  rehearsal of `.ci/run` with an empty HOME passed at `a722965`, which
+  builds the same design as release 1.1, in about 33 minutes on a machine
+  shared with run 011.
 
 Open (standing in `signoff/pending`):
 
+- `clk` register latency 2.621 ns against release 1.1's 2.2 ns (3.076 in
+  release 1.0). The tree builder balances every register to the latest and
+  pads the near ones, and from the port east of the south macro row the
+  floor is about 1.9 ns. A scripted trunk, clock gates moved to their
+  flops, a buffer at the mux and the router's repair of the routed tree
+  each came out later than the tree taken (runs 010 and 011).
+- `clk` register skew 0.282 ns against 0.200 ns (0.388 in release 1.0).
+  The builder's estimate is 0.191 ns; its estimates do not follow the
+  routed clock wires, which run mostly on Metal4 and Metal5, so the
+  registers that it padded with wire arrive early once routed. A clock wire
+  model from the routed layers left the tree unchanged, and the router's
+  repair of the routed tree raised the skew (0.324 ns).
 - Global route after the clock trees overflows on 4 gcell edges, one or two
-  tracks each over the adjusted capacity (the router reports free tracks on
-  all of them), against the flow's rule that detailed routing starts from
-  no overflow. Three fixes took it from 2,856 to 175 (labeler channels),
-  from 560 to 23 (routing strips, equal gaps, Metal2 adjustment) and from
-  18 to 4 (half-density gap mouths). Detailed routing ends with no
-  violation, and sign-off's routing, DRC and LVS pass.
+  tracks each over the adjusted capacity, against the flow's rule that
+  detailed routing starts from no overflow; the new tree added none.
+  Detailed routing ends with no violation, and sign-off's routing, DRC and
+  LVS pass.
 
-Noted and left as they are: the `clk` tree's latency rose to 2.69 to
-3.08 ns (2.07 to 2.32 ns on run 008's build) with a long single-buffer
-trunk, and sign-off's setup slack fell from +0.224 to +0.073 ns; both meet
-their limits and their causes were not traced.
+Noted and left as they are:
+
+- Sign-off's worst setup paths are now AXI read-data inputs into the fetch
+  unit's read slice (+0.177 to +0.187 ns), carrying about 1.03 ns of hold
+  delay cells from the tree stage's hold repair, whose 0.1 ns margin is
+  meant for the SRAM inputs.
+- The hand-off views' SPEF files are extracted after the platform's RC
+  script, as before: their via cuts carry a tenth of the LEF's resistance
+  (4.2 times less resistance in all than the ECO's extraction of run 012's
+  routes) and every corner's file has the nominal capacitance, where
+  sign-off and the ECO now take the LEF's cuts and 1.12 and 0.88 times the
+  capacitance at the slow and fast corners. The timing models are written
+  from these files, so the slow model reads somewhat faster than sign-off;
+  the integrator's read-in compares the model with the block on the same
+  files and passes. Not changed in release 1.1.
+- The kit's extra DRC rules are not run (sign-off turns them off above
+  10,000 cells), and the SRAMs are black boxes in DRC and LVS.
 
 Flat timing across a hierarchy does not apply: the block is one flat level
 with no hardened partition inside it, so sign-off's own timing of that level
 is its full timing.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the design at commit `bfe9be9` (RTL of `4f5d3cc`), tagged
-`v1.0` on the commit that adds this section; the commits between them change
-only records, documents and a project-own row of `signoff/pending` (the
-current-density row that run 009 cleared). Its sign-off is run 009:
+A release is named by its design commit and the run that signed it off; the
+repository holds no tags. Each is rebuilt by checking out its commit,
+linking `build/` to an empty folder and running `make signoff THREADS=8
+FILL_JOBS=4 SIGNOFF_ARGS="-j 10"`; the thread count is part of the recipe,
+because the layout repeats exactly only at the same count.
+
+| Release | Design commit | Sign-off run | Verdict | What changed |
+|---|---|---|---|---|
+| 1.0 | `bfe9be9` (RTL `4f5d3cc`) | run 009: `make signoff` of a clean checkout, then `signoff run --release` on its build | SIGNOFF PASS (31 checks), exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | first signed-off release |
+| 1.1 | `6403e8a` (RTL `4f5d3cc`) | run 012: `make signoff` of a clean checkout, then `signoff run --release` on its build | see Release 1.1 below | `clk` tree with a slew aim of 0.16 ns, routed timing extracted and read as sign-off does, views rebuilt |
+
+Release 1.0 stays buildable from `bfe9be9` by the same recipe; its figures
+are run 009's (`runs/009_signoff_pass.rst`), and it was not rebuilt after
+run 009.
+
+### Release 1.1
+
+Release 1.1 is the design at commit `6403e8a` (RTL of `4f5d3cc`); the
+commits after it change only records, documents, the tools' README and
+project-own rows of `signoff/pending`. Its sign-off is run 012:
 
 - `make signoff THREADS=8 FILL_JOBS=4 SIGNOFF_ARGS="-j 10 --record"` on a
-  clean checkout of `bfe9be9`: SIGNOFF PASS, 31 checks passed, every own
-  check and simulation passed, exit 0, 142 minutes.
+  clean checkout of `6403e8a`: SIGNOFF PASS, 31 checks passed, every own
+  check and simulation passed, exit 0, 143 minutes.
 - `signoff run signoff/spello.toml --release -j 10` on the same build, with
-  the record of the first run committed: SIGNOFF PASS, 32 checks passed
-  (the record's 19 items among them), release mode, 94 minutes.
+  the record of the first run committed (`a5adf9f`): started, not ended when this was written.
 
-What is not met: the flow's rule that global route ends with no overflow
-(4 edges, listed in `signoff/pending`, see Status).
+Against release 1.0 it changes the `clk` tree (a slew aim of 0.16 ns at
+the register clock pins: `buf_2` leaves, 12 levels in place of 15) and the
+routed timing (extracted and read as sign-off does), and commits the views
+of the new routes. The `clk` port, the pins and the floorplan are
+unchanged. Met: clock power 20.88 mW (at most 22.8), total power 130.5 mW
+(not above 135.6), sign-off setup +0.177 ns (at least +0.150), hold
++0.076 ns. Missed and listed in `signoff/pending`: register skew 0.282 ns
+(at most 0.200) and register latency 2.621 ns (at most 2.2), both from
+0.388 and 3.076 ns; and, as in release 1.0, the flow's rule that global
+route ends with no overflow (4 edges).
 
 ## RTL freeze
 
