@@ -134,5 +134,17 @@ Release run
 -----------
 
 With run 012's record committed (``a5adf9f``),
-``signoff run signoff/spello.toml --release -j 10`` was started on the same
-build; it had not ended when this record was written.
+``signoff run signoff/spello.toml --release -j 10`` judged the same build
+again in release mode (94 minutes)::
+
+  PASS  slack        63 of 63 items passed, 960 s
+  PASS  ir           2 of 2 items passed, 3746 s
+  PASS  lvs          14 of 14 items passed, 4041 s
+  PASS  drc          3 of 3 items passed, 5590 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  faults       5 of 5 items passed, 29 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS spello: 32 passed; not applicable: frozen, levels
+
+Every recorded figure was measured again within its band. This is the
+verdict of release 1.1.

@@ -131,7 +131,7 @@ otherwise.
      - 011_tree_and_eco.rst
    * - 012
      - ``6403e8a`` (RTL ``4f5d3cc``)
-     - ``make signoff`` from a clean checkout, SIGNOFF PASS (31 checks), every own check passes, exit 0; release 1.1
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS (31 checks), every own check passes, exit 0; release run on the same build SIGNOFF PASS (32 checks), release 1.1
      - sign-off +0.177 (+0.120 after the ECO, sign-off's extraction)
      - 0
      - sign-off +0.076

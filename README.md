@@ -8,7 +8,8 @@ sends a 192 x 48 rectified plate on a 64-bit valid/ready stream. It is one
 flat block, `spello`, in IHP SG13G2 at 130 MHz at the slow corner, with 24
 SRAM macros. Run 012, one `make signoff` from a clean checkout of `6403e8a`,
 gives **SIGNOFF PASS** (31 checks) with every own check passing; the
-release run on the same build had not ended when this was written. This is **release 1.1** (see
+release run on the same build gives **SIGNOFF PASS** (32 checks, the record
+among them). This is **release 1.1** (see
 Releases): the `clk` tree rebuilt for power and setup margin, with the ECO
 closing on sign-off's extraction. Two of release 1.1's clock targets are
 missed and listed in `signoff/pending`: register latency (2.62 ns against
@@ -66,7 +67,7 @@ whose final database is byte for byte run 012's
 ## Status
 
 Run 012 is SIGNOFF PASS for `spello` and `make signoff` exits 0; the
-release run on its build had not ended when this was written. The block is signed off as
+release run on its build gives SIGNOFF PASS (32 checks). The block is signed off as
 release 1.1, with the open items below.
 
 Closed:
@@ -158,7 +159,7 @@ because the layout repeats exactly only at the same count.
 | Release | Design commit | Sign-off run | Verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | `bfe9be9` (RTL `4f5d3cc`) | run 009: `make signoff` of a clean checkout, then `signoff run --release` on its build | SIGNOFF PASS (31 checks), exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | first signed-off release |
-| 1.1 | `6403e8a` (RTL `4f5d3cc`) | run 012: `make signoff` of a clean checkout, then `signoff run --release` on its build | see Release 1.1 below | `clk` tree with a slew aim of 0.16 ns, routed timing extracted and read as sign-off does, views rebuilt |
+| 1.1 | `6403e8a` (RTL `4f5d3cc`) | run 012: `make signoff` of a clean checkout, then `signoff run --release` on its build | SIGNOFF PASS (31 checks), exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | `clk` tree with a slew aim of 0.16 ns, routed timing extracted and read as sign-off does, views rebuilt |
 
 Release 1.0 stays buildable from `bfe9be9` by the same recipe; its figures
 are run 009's (`runs/009_signoff_pass.rst`), and it was not rebuilt after
@@ -174,7 +175,8 @@ project-own rows of `signoff/pending`. Its sign-off is run 012:
   clean checkout of `6403e8a`: SIGNOFF PASS, 31 checks passed, every own
   check and simulation passed, exit 0, 143 minutes.
 - `signoff run signoff/spello.toml --release -j 10` on the same build, with
-  the record of the first run committed (`a5adf9f`): started, not ended when this was written.
+  the record of the first run committed (`a5adf9f`): SIGNOFF PASS, 32 checks passed (the record's 19 items
+  among them), release mode, 94 minutes.
 
 Against release 1.0 it changes the `clk` tree (a slew aim of 0.16 ns at
 the register clock pins: `buf_2` leaves, 12 levels in place of 15) and the
