@@ -92,7 +92,11 @@ files are also committed in ``views/``, and sign-off holds every build to
 them. Their state is in the README.
 
 The timing models are written from the routed design with its extracted
-parasitics, one corner a session (slow, typical, fast). They model the
+parasitics, one corner a session (slow, typical, fast). The SPEF files come
+from the extraction that sign-off and the flow's routed timing use: the via
+cuts carry the technology LEF's resistance, and the file's capacitance unit
+scales every capacitance by 1.12 at the slow corner and by 0.88 at the fast
+one (1 at the typical). Each model is written on its corner's SPEF. They model the
 port-to-register and register-to-port paths of the functional constraints;
 they leave out the reset ports' timing (the block does not time its
 resets), the scan and BIST modes, and the internal paths.

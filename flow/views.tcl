@@ -46,8 +46,28 @@ switch $view {
     write_verilog -remove_cells [concat $decap_cells $fill_cells] $::env(OUTPUT)
   }
   spef {
+    # The extraction of sign-off and of the flow's routed timing: the cut
+    # resistances of the technology LEF, which the RC script sets ten times
+    # lower, and the corner's capacitance scale on the unit line.
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} [lef_cut_resistances $tech_lef] {
+      [$tech findLayer $layer] setResistance $ohms
+    }
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $::env(OUTPUT)
+    set factor 1
+    if {[dict exists $corner_capacitance $corner]} {
+      set factor [dict get $corner_capacitance $corner]
+    }
+    set handle [open $::env(OUTPUT) r]
+    set text [read $handle]
+    close $handle
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" text] != 1} {
+      error "views: $::env(OUTPUT) has no capacitance unit of 1 PF"
+    }
+    set handle [open $::env(OUTPUT) w]
+    puts -nonewline $handle $text
+    close $handle
   }
   liberty {
     # The constraints come from a copy without the input drivers, which the

@@ -139,3 +139,13 @@ otherwise.
      - 0 router violations, 0 kit DRC markers
      - die 6.956
      - 012_release_1_1.rst
+   * - 013
+     - ``6403e8a`` build of run 012, views stage of this commit
+     - hand-off views again from sign-off's extraction; integrator's read-in passes at three corners; routed database unchanged
+     - unchanged (run 012)
+     - 0
+     - unchanged (run 012)
+     - unchanged
+     - unchanged
+     - die 6.956
+     - 013_views_signoff_extraction.rst

@@ -132,15 +132,13 @@ Noted and left as they are:
   unit's read slice (+0.177 to +0.187 ns), carrying about 1.03 ns of hold
   delay cells from the tree stage's hold repair, whose 0.1 ns margin is
   meant for the SRAM inputs.
-- The hand-off views' SPEF files are extracted after the platform's RC
-  script, as before: their via cuts carry a tenth of the LEF's resistance
-  (4.2 times less resistance in all than the ECO's extraction of run 012's
-  routes) and every corner's file has the nominal capacitance, where
-  sign-off and the ECO now take the LEF's cuts and 1.12 and 0.88 times the
-  capacitance at the slow and fast corners. The timing models are written
-  from these files, so the slow model reads somewhat faster than sign-off;
-  the integrator's read-in compares the model with the block on the same
-  files and passes. Not changed in release 1.1.
+- The hand-off views' SPEF files and timing models now come from
+  sign-off's extraction (the LEF's via cuts, 1.12 and 0.88 times the
+  capacitance at the slow and fast corners); release 1.1's views were
+  rebuilt so from its unchanged routed database (run 013). Until then they
+  were extracted after the platform's RC script, with a tenth of the via
+  resistance and the nominal capacitance at every corner, so the slow model
+  read faster than sign-off.
 - The kit's extra DRC rules are not run (sign-off turns them off above
   10,000 cells), and the SRAMs are black boxes in DRC and LVS.
 
