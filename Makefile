@@ -13,8 +13,8 @@ SDC_FILE ?= constraints/func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 SDC_HELPER_DIR ?= /opt/signoff
 
-.PHONY: all synth floorplan pdn scan place timing groute check picture ci-flow FORCE
-.PHONY: cts cts-timing spares grt decap route route-timing eco final gds views check-layout
+.PHONY: all synth floorplan pdn scan place timing groute check picture ci-flow ci-eco FORCE
+.PHONY: cts cts-timing spares grt decap route route-timing eco final gds views check-layout eco-views
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -100,6 +100,37 @@ $(BUILD)/6_final.inputs: $(BUILD)/6_eco.odb flow/final.tcl flow/settings.tcl FOR
 $(VIEWS)/views.inputs: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(SDC_FILES) flow/views.tcl flow/settings.tcl FORCE
 	$(checksum)
 
+# METAL-ONLY ECO
+# Release 1.2 is release 1.1's routed database with the plate-sent status
+# bit built from spare cells and new wires. Its RTL and testbench changes
+# are the patches in eco/, applied to copies in the build folder, so that
+# rtl/ and tb/ keep rebuilding release 1.1.
+ECO_BUILD ?= $(dir $(BUILD))eco
+ECO_SOURCES = $(ECO_BUILD)/src
+ECO_SYNTH = $(ECO_BUILD)/synth
+ECO_VIEWS ?= $(dir $(BUILD))eco_views
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL_FILES))
+SLOW_LIB := $(shell echo 'source flow/settings.tcl; puts $$slow_lib' | env FLOW_DIR=flow tclsh)
+
+$(ECO_SOURCES)/design.json: design.json $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*) $(wildcard model/*.py) \
+  scripts/eco_sources.py
+	python3 scripts/eco_sources.py --design design.json --patches $(ECO_PATCHES) --out $(ECO_SOURCES)
+
+# The nets of the change, found by their function in release 1.1's netlist
+$(ECO_BUILD)/7_eco_nets.tcl: $(BUILD)/6_final.odb scripts/eco_nets.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_nets.py --netlist $(BUILD)/6_final.v --liberty $(SLOW_LIB) --out $@.tmp
+	mv $@.tmp $@
+
+$(ECO_BUILD)/7_eco.inputs: $(BUILD)/6_final.odb $(ECO_BUILD)/7_eco_nets.tcl $(SDC_FILES) flow/plate_sent_eco.tcl \
+  flow/settings.tcl FORCE
+	$(checksum)
+$(ECO_BUILD)/7_final.inputs: $(ECO_BUILD)/7_eco.odb flow/final.tcl flow/settings.tcl FORCE
+	$(checksum)
+$(ECO_VIEWS)/views.inputs: $(ECO_BUILD)/7_final.odb $(ECO_BUILD)/7_final.gds $(SDC_FILES) flow/views.tcl flow/settings.tcl FORCE
+	$(checksum)
+
 include tools/tools.mk
 
 # GDS
@@ -124,6 +155,18 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream_gds.py flow/fill_gds.py
 	mv $(BUILD)/6_filled.gds $@
 	rm -f $(BUILD)/6_merged.gds
 
+# The ECO's layout is streamed the same way. Its fill is release 1.1's
+# except around the changed routes, where it is drawn again.
+$(ECO_BUILD)/7_final.gds: $(ECO_BUILD)/7_final.odb $(BUILD)/6_final.gds flow/stream_gds.py flow/fill_gds.py flow/refill_gds.py
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(ECO_BUILD)/7_final.def --lef $(TECH_LEF) $(CELL_LEFS) \
+	  --gds $(CELL_GDS) --map $(LAYER_MAP) --out $(ECO_BUILD)/7_merged.gds > $(ECO_BUILD)/7_gds.log 2>&1 \
+	  || { grep -v 'No mapping for purpose' $(ECO_BUILD)/7_gds.log; exit 1; }
+	$(KLAYOUT_PYTHON) flow/refill_gds.py --gds $(ECO_BUILD)/7_merged.gds --released $(BUILD)/6_final.gds \
+	  --out $(ECO_BUILD)/7_filled.gds --jobs $(FILL_JOBS) --straps $(BUILD)/power_sources.toml \
+	  --report $(ECO_BUILD)/7_refill.rpt
+	mv $(ECO_BUILD)/7_filled.gds $@
+	rm -f $(ECO_BUILD)/7_merged.gds
+
 # LAYOUT CHECKS
 # Spare groups and decap on the final DEF, and the layer densities of the
 # filled GDS.
@@ -132,8 +175,7 @@ CHECK_DECAP = python3 scripts/check_decap.py --lef $(CELL_LEFS) --settings flow/
 CHECK_ROUTE = python3 scripts/check_route.py --report $(BUILD)/6_final.rpt --drc $(BUILD)/6_final_drc.rpt \
   --timing $(BUILD)/6_eco.rpt --pending signoff/pending
 CHECK_WELL_GAP = $(KLAYOUT_PYTHON) scripts/check_well_gap.py --lef $(CELL_LEFS) --gds $(CELL_GDS)
-CHECK_CURRENT = python3 scripts/check_current.py --def $(BUILD)/6_final.def \
-  --lef $(TECH_LEF) $(filter $(KIT)/sg13g2_sram/%,$(CELL_LEFS))
+CHECK_CURRENT = python3 scripts/check_current.py --lef $(TECH_LEF) $(filter $(KIT)/sg13g2_sram/%,$(CELL_LEFS))
 
 check-layout: $(BUILD)/6_final.gds
 	$(CHECK_SPARES) --def $(BUILD)/6_final.def
@@ -141,8 +183,19 @@ check-layout: $(BUILD)/6_final.gds
 	$(CHECK_WELL_GAP) --def $(BUILD)/6_final.def
 	$(KLAYOUT_PYTHON) scripts/check_density.py --gds $(BUILD)/6_final.gds --jobs $(FILL_JOBS)
 
+# After the ECO the free spares are measured again.
+.PHONY: eco-check-layout
+eco-check-layout: $(ECO_BUILD)/7_final.gds
+	$(CHECK_SPARES) --free-only --def $(ECO_BUILD)/7_final.def
+	$(CHECK_DECAP) --def $(ECO_BUILD)/7_final.def
+	$(CHECK_WELL_GAP) --def $(ECO_BUILD)/7_final.def
+	$(KLAYOUT_PYTHON) scripts/check_density.py --gds $(ECO_BUILD)/7_final.gds --jobs $(FILL_JOBS)
+	python3 scripts/check_route.py --report $(ECO_BUILD)/7_final.rpt --drc $(ECO_BUILD)/7_final_drc.rpt \
+	  --timing $(ECO_BUILD)/7_eco.rpt --pending signoff/pending
+
 # HAND-OFF VIEWS
 views: $(VIEWS)/views.done
+eco-views: $(ECO_VIEWS)/views.done
 
 # INTEGRATOR READ-IN
 # The views as the chip integrator reads them, in one OpenROAD session at a
@@ -155,7 +208,9 @@ INTEGRATOR_CORNERS ?= slow typ fast
 INTEGRATOR_TOLERANCE ?= 0.040
 INTEGRATOR_WORK ?= $(dir $(BUILD))integrator
 INTEGRATOR_CASES := tests/cases/integrator
-READIN = env FLOW_DIR=flow TOP=$(DESIGN) CASES=$(INTEGRATOR_CASES) BLOCK_DEF=$(BUILD)/6_final.def \
+INTEGRATOR_DEF ?= $(BUILD)/6_final.def
+INTEGRATOR_VIEWS ?= $(VIEWS)
+READIN = env FLOW_DIR=flow TOP=$(DESIGN) CASES=$(INTEGRATOR_CASES) BLOCK_DEF=$(INTEGRATOR_DEF) \
   TOLERANCE=$(INTEGRATOR_TOLERANCE)
 READIN_RUN = openroad -exit -no_init scripts/integrator_readin.tcl
 VERDICTS = grep -E '^[a-z][a-zA-Z0-9 ]*: +(PASS|FAIL)'
@@ -169,7 +224,7 @@ integrator:
 	  for corner in $(INTEGRATOR_CORNERS); do \
 	    work=$(INTEGRATOR_WORK)/$$corner; mkdir -p $$work; rm -f $$work/ports_model.txt $$work/*.log; \
 	    ( for session in $(READIN_SESSIONS); do \
-	        $(READIN) VIEWS=$(VIEWS) SESSION=$$session CORNER=$$corner WORK=$$work PORTS_FILE=$$work/ports_model.txt \
+	        $(READIN) VIEWS=$(INTEGRATOR_VIEWS) SESSION=$$session CORNER=$$corner WORK=$$work PORTS_FILE=$$work/ports_model.txt \
 	          $(READIN_RUN) > $$work/$$session.log 2>&1; \
 	      done ) & \
 	  done; wait; \
@@ -181,9 +236,9 @@ integrator:
 	        || { echo "readin $$session at the $$corner corner: see $$work/$$session.log"; status=1; }; \
 	    done; \
 	  done; \
-	  $(KLAYOUT_PYTHON) scripts/integrator_gds.py --gds $(VIEWS)/$(DESIGN).gds --lef $(VIEWS)/$(DESIGN).lef \
+	  $(KLAYOUT_PYTHON) scripts/integrator_gds.py --gds $(INTEGRATOR_VIEWS)/$(DESIGN).gds --lef $(INTEGRATOR_VIEWS)/$(DESIGN).lef \
 	    --map $(LAYER_MAP) --top $(DESIGN) || status=1; \
-	  python3 scripts/lef_pins.py --lef $(VIEWS)/$(DESIGN).lef --macro $(DESIGN) --out doc/generated/pins.rst \
+	  python3 scripts/lef_pins.py --lef $(INTEGRATOR_VIEWS)/$(DESIGN).lef --macro $(DESIGN) --out doc/generated/pins.rst \
 	    --check || status=1; \
 	  echo "make integrator: exit $$status, $$(( $$(date +%s) - $$start )) s"; exit $$status
 
@@ -246,27 +301,63 @@ ci-flow: $(BUILD)/4_place_timing.rpt $(BUILD)/5_groute.odb $(BUILD)/5_cts_timing
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/6_final.v
 	@echo "ci-flow: $$(( $$(date +%s) - $(CI_START) )) s"
 
+# The ECO on the routed database of the flow above: its routes and reports,
+# the free spares, the proof of its final netlist against the patched RTL,
+# and the ECO configuration's lock, design and patched bench.
+ci-eco: $(ECO_SOURCES)/design.json $(ECO_BUILD)/7_final.odb
+	python3 scripts/route_diff.py --start $(BUILD)/6_final.def --final $(ECO_BUILD)/7_final.def \
+	  --report $(ECO_BUILD)/7_route_diff.txt > /dev/null
+	tail -n 1 $(ECO_BUILD)/7_route_diff.txt
+	python3 scripts/check_route.py --report $(ECO_BUILD)/7_final.rpt --drc $(ECO_BUILD)/7_final_drc.rpt \
+	  --timing $(ECO_BUILD)/7_eco.rpt --pending signoff/pending
+	$(CHECK_SPARES) --free-only --def $(ECO_BUILD)/7_final.def
+	$(MAKE) eco-equiv
+	signoff run signoff/spello_eco.toml --only lock,design,bench --out $(dir $(BUILD))signoff/eco_test
+	@echo "ci-eco: $$(( $$(date +%s) - $(CI_START) )) s"
+
 # WHOLE SIGN-OFF
 # Every stage from the committed files to the filled GDS and the hand-off
-# views, the own checks and simulations, the proof of the final netlist, the
-# scan shift, reset check and memory BIST on the final netlist with its
-# planted faults, the integrator's read-in of the views, and then the whole
-# sign-off run, whose supply currents the current-density check reads. Every
-# part runs even when an earlier one fails, and the target fails if any did.
-# It runs outside CI.
+# views of release 1.1 and of the ECO, the own checks and simulations, the
+# proofs of both final netlists, the scan shift, reset check and memory BIST
+# on both with their planted faults, the integrator's read-in of both sets
+# of views, and then the whole sign-off run of each configuration, whose
+# supply currents the current-density check reads. The two sign-off runs go
+# side by side unless SIGNOFF_SIDE_BY_SIDE is 0. Every part runs even when
+# an earlier one fails, and the target fails if any did. It runs outside CI.
 SIGNOFF_OUT ?= $(dir $(BUILD))signoff/whole
+ECO_SIGNOFF_OUT ?= $(dir $(BUILD))signoff/eco_whole
 SIGNOFF_ARGS ?=
-.PHONY: signoff
-signoff: $(BUILD)/6_final.gds views
+SIGNOFF_SIDE_BY_SIDE ?= 1
+.PHONY: signoff eco-integrator
+signoff: $(BUILD)/6_final.gds views $(ECO_BUILD)/7_final.gds eco-views
 	status=0; \
 	  $(MAKE) -k check check-layout simulations || status=1; \
 	  $(MAKE) equiv EQUIV_NETLIST=$(BUILD)/6_final.v || status=1; \
 	  $(MAKE) -k scan-sim xsim-netlist PLACED_NETLIST=$(BUILD)/6_final.v || status=1; \
 	  $(MAKE) -k bist-sim bist-faults || status=1; \
 	  $(MAKE) -k integrator integrator-damaged-case || status=1; \
-	  signoff run signoff/spello.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	  $(CHECK_CURRENT) --currents $(SIGNOFF_OUT)/ir || status=1; \
+	  python3 scripts/route_diff.py --start $(BUILD)/6_final.def --final $(ECO_BUILD)/7_final.def \
+	    --report $(ECO_BUILD)/7_route_diff.txt > /dev/null || status=1; tail -n 1 $(ECO_BUILD)/7_route_diff.txt; \
+	  $(MAKE) -k eco-check-layout eco-simulations || status=1; \
+	  $(MAKE) eco-equiv || status=1; \
+	  $(MAKE) eco-integrator || status=1; \
+	  mkdir -p $(dir $(SIGNOFF_OUT)); \
+	  if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+	    signoff run signoff/spello.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & release=$$!; \
+	    signoff run signoff/spello_eco.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	    wait $$release || status=1; cat $(SIGNOFF_OUT).log; \
+	  else \
+	    signoff run signoff/spello.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	    signoff run signoff/spello_eco.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	  fi; \
+	  $(CHECK_CURRENT) --def $(BUILD)/6_final.def --currents $(SIGNOFF_OUT)/ir || status=1; \
+	  $(CHECK_CURRENT) --def $(ECO_BUILD)/7_final.def --currents $(ECO_SIGNOFF_OUT)/ir || status=1; \
 	  echo "make signoff: exit $$status"; exit $$status
+
+# The ECO's views, read in as release 1.1's are
+eco-integrator:
+	$(MAKE) --no-print-directory integrator INTEGRATOR_VIEWS=$(ECO_VIEWS) INTEGRATOR_DEF=$(ECO_BUILD)/7_final.def \
+	  INTEGRATOR_WORK=$(dir $(BUILD))eco_integrator
 
 # TESTS
 # The README's test command: the design description, the model's own checks

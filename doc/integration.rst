@@ -82,6 +82,106 @@ connections on Metal1 to Metal5 without moving any cell. A flop taken for a
 fix keeps its clock. After the fix the final netlist must be proved again,
 and sign-off rerun.
 
+Release 1.2: metal-only change
+------------------------------
+
+Release 1.2 adds ``STATUS.plate_sent`` and its interrupt enable (bit 7 of
+``STATUS`` and ``IRQ_ENABLE``, see :doc:`interface`) to release 1.1's layout
+without new base layers. The RTL and testbench changes are the patches in
+``eco/``, which ``make`` applies to copies in ``build/eco/src``; ``rtl/`` and
+``tb/`` stay release 1.1's, so ``make`` still rebuilds release 1.1's routed
+database, and the change is made on it (``flow/plate_sent_eco.tcl``):
+
+- The nets that the change reads are found in release 1.1's final netlist by
+  their logic function over the register port's address, valid and write
+  registers and the fetch unit's plate-end registers
+  (``scripts/eco_nets.py``): the inverted plate-sent event, the decodes of
+  addresses 0x01 and 0x02, the write strobe of ``STATUS`` and the inverted
+  write strobe. The write data bit is the register's output, and the
+  ``D`` inputs of ``u_reg_file.irq_level`` and ``u_reg_port.read_hold[7]``
+  are found from their registers.
+- Each new cell takes the free spare of its kind nearest to the drivers of
+  the nets it reads and the register pins it drives. A spare is free while
+  its inputs are on tie nets; a spare flop is taken only if its clock comes
+  from the core clock multiplexer through buffers alone (218 of the 222
+  do). The flops keep their clocks, and their resets join the nearest reset
+  net of the register file that has room under the fanout limit of 8.
+- The inputs taken are cut from their tie nets, the touched nets lose their
+  wires, and the global router's incremental session and the detailed
+  router route them again on Metal1 to Metal5.
+- The GDS is streamed from the new DEF, and the metal fill is drawn again
+  only in windows around the routes that changed; all other fill is
+  release 1.1's (``flow/refill_gds.py``).
+
+The two new flops are on no scan chain, so the 16 chains are exactly
+release 1.1's.
+
+.. list-table:: Spare cells taken (run 014)
+   :header-rows: 1
+
+   * - Function
+     - Kind
+     - Cell
+     - Distance from its aim (um)
+   * - ``STATUS.plate_sent``
+     - ``sdfrbpq_1``
+     - ``spare_4_0``
+     - 95.4
+   * - ``IRQ_ENABLE`` bit 7
+     - ``sdfrbpq_1``
+     - ``spare_4_8``
+     - 127.9
+   * - clear strobe, inverted
+     - ``nand2_2``
+     - ``spare_5_1``
+     - 94.8
+   * - status held, inverted
+     - ``nand2_2``
+     - ``spare_4_1``
+     - 76.2
+   * - status next state
+     - ``nand2_2``
+     - ``spare_16_1``
+     - 86.9
+   * - enable load strobe
+     - ``nor2_2``
+     - ``spare_5_2``
+     - 111.5
+   * - enable next state
+     - ``mux2_2``
+     - ``spare_5_4``
+     - 86.4
+   * - interrupt, inverted
+     - ``a21oi_2``
+     - ``spare_4_6``
+     - 59.8
+   * - interrupt next state
+     - ``inv_4``
+     - ``spare_5_3``
+     - 81.0
+   * - read bit 7 of ``STATUS``, inverted
+     - ``a21oi_2``
+     - ``spare_11_6``
+     - 179.8
+   * - read bit 7 of ``IRQ_ENABLE``, inverted
+     - ``nand2_2``
+     - ``spare_4_9``
+     - 64.2
+   * - read data bit 7
+     - ``nand2_2``
+     - ``spare_5_9``
+     - 49.6
+
+Eight tie nets of groups 4, 5, 11 and 16 lost inputs. The routes of 34 nets
+changed: the 12 new ones, 19 whose pins changed (the read nets, the two
+rewired register inputs, two reset nets and the eight tie nets), and 3
+that their routes displaced (run 014, ``build/eco/7_route_diff.txt``).
+
+A further metal-only fix still has 1,653 free spare cells in all 111
+groups, 1.45% of the cell area, with every flop within 185.7 um of a group
+that has free cells (``make eco-check-layout``), and 216 free spare flops
+on the core clock.
+
 Physical views
 --------------
 

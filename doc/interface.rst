@@ -338,11 +338,14 @@ unused address reads 0 and ignores writes.
        the last plate's last beat accepted. bit 1 ``frame_active`` (RO).
        bit 2 ``candidate_busy`` (RO). bit 3 ``label_overflow`` (W1C).
        bit 4 ``axi_error`` (W1C). bit 5 ``abandoned`` (W1C).
-       bit 6 ``bist_active`` (RO)
+       bit 6 ``bist_active`` (RO). bit 7 ``plate_sent`` (W1C, added in
+       release 1.2): set when a plate is sent, the event that
+       ``PLATE_COUNT`` counts, failed plates included
    * - 0x02
      - ``IRQ_ENABLE``
      - RW
-     - bits 5:3 enable ``reg_irq`` for the sticky bits of ``STATUS``
+     - bits 5:3 enable ``reg_irq`` for the sticky bits of ``STATUS``.
+       bit 7 (added in release 1.2) enables it for ``STATUS.plate_sent``
    * - 0x03
      - ``FRAME_BASE``
      - RW

@@ -7,7 +7,7 @@ import math
 import re
 import sys
 
-from def_reader import Placement, lef_sizes, settings_value
+from def_reader import Placement, lef_sizes, net_pins, settings_value
 
 
 def main():
@@ -16,6 +16,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--tolerance", type=float, default=0.25, help="allowed share off the target, in percent points")
+    parser.add_argument("--free-only", action="store_true",
+                        help="after an ECO: count only the spares still free, and the least share instead of the target")
+    parser.add_argument("--least-share", type=float, default=1.40, help="percent of the cell area, with --free-only")
     args = parser.parse_args()
 
     share = float(settings_value(args.settings, "spare_share")[0])
@@ -26,6 +29,25 @@ def main():
     placement = Placement(args.def_file)
     sizes = lef_sizes(args.lef)
     units = placement.units
+
+    # SPARES TAKEN
+    # A spare is taken once a pin other than its clock is on a net that is
+    # not a tie net, and a tie cell once its net has no load left. Taken
+    # cells count as logic.
+    taken = set()
+    if args.free_only:
+        tie_net = re.compile(r"spare_\d+_low_\d+$")
+        nets = net_pins(args.def_file)
+        if not nets:
+            print(f"spares: {args.def_file} has no nets")
+            return 1
+        for net, pins in nets.items():
+            spares = [(instance, pin) for instance, pin in pins if instance.startswith("spare_")]
+            if tie_net.match(net):
+                if len(pins) < 2:
+                    taken.update(instance for instance, _pin in spares)
+            else:
+                taken.update(instance for instance, pin in spares if pin != "CLK")
 
     # AREAS
     spare_area = 0.0
@@ -42,7 +64,7 @@ def main():
             continue
         centre = (x / units + width / 2, y / units + height / 2)
         group = re.match(r"spare_(\d+)_", name)
-        if group:
+        if group and name not in taken:
             spare_area += width * height
             groups.setdefault(group.group(1), []).append(centre)
             continue
@@ -68,10 +90,16 @@ def main():
             beyond += 1
 
     found_share = 100.0 * spare_area / cell_area
+    if args.free_only:
+        print(f"spare cells taken {len(taken)}: {' '.join(sorted(taken))}")
     print(f"spare groups {len(groups)}, spare area {spare_area:.1f} um2, cell area {cell_area:.1f} um2, share {found_share:.2f}%")
     print(f"flops {len(flops)}, farthest from a group {worst:.1f} um, beyond {reach:.0f} um: {beyond}")
     failed = False
-    if abs(found_share - 100.0 * share) > args.tolerance:
+    if args.free_only:
+        if found_share < args.least_share:
+            print(f"spares: FAIL, free share {found_share:.2f}% is below {args.least_share:.2f}%")
+            failed = True
+    elif abs(found_share - 100.0 * share) > args.tolerance:
         print(f"spares: FAIL, share {found_share:.2f}% is not within {args.tolerance} of {100.0 * share:.2f}%")
         failed = True
     if beyond:

@@ -50,6 +50,38 @@ class Placement:
                         self.blockages.append(tuple(int(value) for value in match.groups()))
 
 
+def net_records(path):
+    """Each net of a DEF's NETS section: its (instance, pin) pairs, sorted, and
+    its routing statement."""
+    nets = {}
+    section = False
+    pending = ""
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                section = True
+                continue
+            if not section:
+                continue
+            if line.startswith("END NETS"):
+                break
+            pending += line.strip() + " "
+            if not line.rstrip().endswith(";"):
+                continue
+            words = pending.split()
+            if len(words) > 1 and words[0] == "-":
+                head, _, routing = pending.partition("+ ROUTED")
+                pins = tuple(sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head.split("+", 1)[0])))
+                nets[words[1]] = (pins, "ROUTED" + routing if routing else "")
+            pending = ""
+    return nets
+
+
+def net_pins(path):
+    """The pins of each net of a DEF's NETS section, as (instance, pin) pairs."""
+    return {name: pins for name, (pins, _routing) in net_records(path).items()}
+
+
 def lef_sizes(paths):
     """Width and height in microns of each macro of the LEF files."""
     sizes = {}
