@@ -319,28 +319,76 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.inputs
 # HAND-OFF VIEWS
 # One session a view. The timing models read copies of the constraints
 # without the input drivers, from a folder of their own, because the mode
-# files source the shared one by its path under constraints/.
-VIEW_RUN = env FLOW_DIR=flow TOP=$(DESIGN) INPUT=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS)
-VIEW_MODEL_DIR = $(VIEWS)/model
+# files source the shared one by its path under constraints/. The arguments
+# are the final database without its extension and the views folder.
 CORNERS := slow typ fast
 
-$(VIEWS)/views.done: $(VIEWS)/views.inputs
-	mkdir -p $(VIEW_MODEL_DIR)/constraints
-	for file in $(SDC_FILES); do sed '/set_driving_cell/d' $$file > $(VIEW_MODEL_DIR)/$$file; done
-	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
-	env VIEW=abstract OUTPUT=$(VIEWS)/$(DESIGN).lef $(VIEW_RUN) -log $(VIEWS)/abstract.log flow/views.tcl > /dev/null
-	env VIEW=netlist OUTPUT=$(VIEWS)/$(DESIGN).v $(VIEW_RUN) -log $(VIEWS)/netlist.log flow/views.tcl > /dev/null
+define write_views
+	mkdir -p $(2)/model/constraints
+	for file in $(SDC_FILES); do sed '/set_driving_cell/d' $$file > $(2)/model/$$file; done
+	cp $(1).gds $(2)/$(DESIGN).gds
+	env VIEW=abstract OUTPUT=$(2)/$(DESIGN).lef FLOW_DIR=flow TOP=$(DESIGN) INPUT=$(1).odb \
+	  $(PNR) $(PNR_FLAGS) -log $(2)/abstract.log flow/views.tcl > /dev/null
+	env VIEW=netlist OUTPUT=$(2)/$(DESIGN).v FLOW_DIR=flow TOP=$(DESIGN) INPUT=$(1).odb \
+	  $(PNR) $(PNR_FLAGS) -log $(2)/netlist.log flow/views.tcl > /dev/null
 	for corner in $(CORNERS); do \
-	  env VIEW=spef CORNER=$$corner OUTPUT=$(VIEWS)/$(DESIGN)_$$corner.spef \
-	    $(VIEW_RUN) -log $(VIEWS)/spef_$$corner.log flow/views.tcl > /dev/null || exit 1; \
-	  ( cd $(VIEW_MODEL_DIR) && env VIEW=liberty CORNER=$$corner SDC=constraints/func.sdc \
-	    SPEF=$(abspath $(VIEWS))/$(DESIGN)_$$corner.spef \
-	    FLOW_DIR=$(CURDIR)/flow TOP=$(DESIGN) INPUT=$(abspath $(BUILD))/6_final.odb \
-	    OUTPUT=$(abspath $(VIEWS))/$(DESIGN)_$$corner.lib \
-	    $(PNR) $(PNR_FLAGS) -log $(abspath $(VIEWS))/liberty_$$corner.log $(CURDIR)/flow/views.tcl > /dev/null ) || exit 1; \
+	  env VIEW=spef CORNER=$$corner OUTPUT=$(2)/$(DESIGN)_$$corner.spef FLOW_DIR=flow TOP=$(DESIGN) INPUT=$(1).odb \
+	    $(PNR) $(PNR_FLAGS) -log $(2)/spef_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	  ( cd $(2)/model && env VIEW=liberty CORNER=$$corner SDC=constraints/func.sdc \
+	    SPEF=$(abspath $(2))/$(DESIGN)_$$corner.spef \
+	    FLOW_DIR=$(CURDIR)/flow TOP=$(DESIGN) INPUT=$(abspath $(1)).odb \
+	    OUTPUT=$(abspath $(2))/$(DESIGN)_$$corner.lib \
+	    $(PNR) $(PNR_FLAGS) -log $(abspath $(2))/liberty_$$corner.log $(CURDIR)/flow/views.tcl > /dev/null ) || exit 1; \
 	done
 	for mode in $(MODES); do \
-	  env VIEW=sdc SDC=constraints/$$mode.sdc OUTPUT=$(VIEWS)/$(DESIGN)_$$mode.sdc \
-	    $(VIEW_RUN) -log $(VIEWS)/sdc_$$mode.log flow/views.tcl > /dev/null || exit 1; \
+	  env VIEW=sdc SDC=constraints/$$mode.sdc OUTPUT=$(2)/$(DESIGN)_$$mode.sdc FLOW_DIR=flow TOP=$(DESIGN) INPUT=$(1).odb \
+	    $(PNR) $(PNR_FLAGS) -log $(2)/sdc_$$mode.log flow/views.tcl > /dev/null || exit 1; \
 	done
-	ls $(VIEWS) > $@
+	ls $(2) > $(2)/views.done
+endef
+
+$(VIEWS)/views.done: $(VIEWS)/views.inputs
+	$(call write_views,$(BUILD)/6_final,$(VIEWS))
+
+$(ECO_VIEWS)/views.done: $(ECO_VIEWS)/views.inputs
+	$(call write_views,$(ECO_BUILD)/7_final,$(ECO_VIEWS))
+
+# METAL-ONLY ECO
+# The patched RTL is synthesized as release 1.1's was, in a build folder of
+# its own, for the proofs and the gate-level runs against it.
+.PHONY: eco-synth eco-equiv eco-simulations eco-bist-sim
+eco-synth: $(ECO_SOURCES)/design.json
+	$(MAKE) --no-print-directory $(ECO_SYNTH)/1_synth.v BUILD=$(ECO_SYNTH) RTL_FILES="$(ECO_RTL)"
+
+# Spare cells and new wires on release 1.1's final database
+$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/7_eco.inputs
+	$(PNR_ENV) INPUT=$(BUILD)/6_final.odb ECO_NETS=$(ECO_BUILD)/7_eco_nets.tcl OUTPUT=$@ REPORT=$(ECO_BUILD)/7_eco.rpt \
+	  DRC=$(ECO_BUILD)/7_eco_drc.rpt SPEF=$(ECO_BUILD)/7_eco.spef ROUTE_OPTIONS="$(ROUTE_OPTIONS)" \
+	  $(PNR) -exit -no_init -threads $(ROUTE_THREADS) -log $(ECO_BUILD)/7_eco.log flow/plate_sent_eco.tcl > /dev/null
+	cat $(ECO_BUILD)/7_eco.rpt
+
+$(ECO_BUILD)/7_final.odb: $(ECO_BUILD)/7_final.inputs
+	$(PNR_ENV) INPUT=$(ECO_BUILD)/7_eco.odb OUTPUT=$@ DEF=$(ECO_BUILD)/7_final.def NETLIST=$(ECO_BUILD)/7_final.v \
+	  REPORT=$(ECO_BUILD)/7_final.rpt DRC=$(ECO_BUILD)/7_final_drc.rpt \
+	  $(PNR) $(PNR_FLAGS) -log $(ECO_BUILD)/7_final.log flow/final.tcl > /dev/null
+	cat $(ECO_BUILD)/7_final.rpt
+
+# The ECO's final netlist against the patched RTL, with the hints of the
+# patched RTL's synthesis
+eco-equiv: eco-synth $(ECO_BUILD)/7_final.odb
+	$(MAKE) --no-print-directory equiv BUILD=$(ECO_SYNTH) RTL_FILES="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_BUILD)/7_final.v
+
+# Scan shift, reset check, memory BIST and planted faults on the ECO's
+# final netlist, with the patched bench; the chains are release 1.1's.
+ECO_BENCH = $(patsubst tb/%,$(ECO_SOURCES)/tb/%,$(BENCH_FILES))
+eco-simulations: $(ECO_BUILD)/7_final.odb $(ECO_SOURCES)/design.json
+	status=0; \
+	  $(MAKE) -k scan-sim xsim-netlist PLACED_NETLIST=$(ECO_BUILD)/7_final.v SCAN_LOG=$(ECO_BUILD)/scan_sim_7_final.log \
+	    XSIM_LOGS=$(ECO_BUILD)/xsim || status=1; \
+	  $(MAKE) -k bist-sim bist-faults FINAL_NETLIST=$(ECO_BUILD)/7_final.v BIST_LOG=$(ECO_BUILD)/bist/bist_sim.log \
+	    FAULT_DIR=$(ECO_BUILD)/faults BENCH_FILES="$(ECO_BENCH)" || status=1; \
+	  exit $$status
+
+eco-bist-sim:
+	$(MAKE) --no-print-directory bist-sim FINAL_NETLIST=$(ECO_BUILD)/7_final.v BIST_LOG=$(ECO_BUILD)/bist/bist_sim.log \
+	  BENCH_FILES="$(ECO_BENCH)"
