@@ -361,8 +361,9 @@ eco-integrator:
 
 # TESTS
 # The README's test command: the design description, the model's own checks
-# and its committed cases, the unit benches, and the sign-off checks of the
-# design and the top-level bench.
+# (release 1.1's and the ECO's patched copy) and its committed cases, the
+# unit benches, and the sign-off checks of the design and the top-level
+# bench.
 UNIT_BENCHES := \
   tests/unit/infra/sram_tb.f:sram_tb \
   tests/unit/infra/reg_port_tb.f:reg_port_tb \
@@ -377,10 +378,12 @@ UNIT_BENCHES := \
 
 SIGNOFF_TEST_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test unit-tests current-check-case route-check-case well-gap-case
-test: unit-tests current-check-case route-check-case well-gap-case
+.PHONY: test unit-tests current-check-case route-check-case well-gap-case eco-nets-case route-diff-case
+test: unit-tests current-check-case route-check-case well-gap-case eco-nets-case route-diff-case \
+  $(ECO_SOURCES)/design.json
 	python3 scripts/design_json.py --check
 	python3 model/test_model.py
+	cd $(ECO_SOURCES) && python3 model/test_model.py
 	python3 model/make_cases.py --check
 	signoff run signoff/spello.toml --only $(SIGNOFF_TEST_CHECKS) --out $(dir $(BUILD))signoff/test
 
@@ -416,6 +419,29 @@ route-check-case:
 	  if [ $$status -ne 1 ] || [ "$$(echo "$$out" | tail -n 1)" != "route: FAIL, negative slack that signoff/pending does not list" ]; then \
 	    echo "route-check-case: the check did not fail on its bad case as it should"; exit 1; fi
 	@echo "route-check-case: the check fails on its bad case"
+
+# The ECO's net search must fail on its bad case, a netlist that decodes
+# address 0x03 in place of 0x01, and name the two roles that it misses.
+ECO_NETS_CASE := tests/cases/eco_nets
+eco-nets-case:
+	@out=$$(python3 scripts/eco_nets.py --netlist $(ECO_NETS_CASE)/case.v --liberty $(SLOW_LIB) \
+	  --out $${TMPDIR:-/tmp}/eco_nets_case.tcl 2>&1); status=$$?; echo "$$out"; \
+	  if [ $$status -ne 1 ] || [ "$$(echo "$$out" | grep -c ': no net of the netlist has the function$$')" -ne 2 ] \
+	    || ! echo "$$out" | grep -q '^eco nets: status_select: no net' \
+	    || ! echo "$$out" | grep -q '^eco nets: enable_select = select_2 '; then \
+	    echo "eco-nets-case: the net search did not fail on its bad case as it should"; exit 1; fi
+	@echo "eco-nets-case: the net search fails on its bad case"
+
+# The route comparison must fail on its bad case, a net that moved onto
+# TopMetal1.
+ROUTE_DIFF_CASE := tests/cases/route_diff
+route-diff-case:
+	@out=$$(python3 scripts/route_diff.py --start $(ROUTE_DIFF_CASE)/start.def --final $(ROUTE_DIFF_CASE)/final.def); \
+	  status=$$?; echo "$$out"; \
+	  if [ $$status -ne 1 ] || ! echo "$$out" | grep -qx 'route diff: FAIL, routes changed on TopMetal1' \
+	    || ! echo "$$out" | grep -q '^route diff: 1 new nets, 1 with changed pins, 1 rerouted'; then \
+	    echo "route-diff-case: the route comparison did not fail on its bad case as it should"; exit 1; fi
+	@echo "route-diff-case: the route comparison fails on its bad case"
 
 # OWN SIMULATIONS
 # Scan shift and reset checks on the placed netlist and the RTL (tools/tools.mk).

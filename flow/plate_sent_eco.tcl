@@ -49,6 +49,7 @@ set irq_sink [$irq_register findITerm D]
 set read_sink [$read_register findITerm D]
 dict set eco_nets irq_old [[$irq_sink getNet] getName]
 dict set eco_nets read_old [[$read_sink getNet] getName]
+
 # Every register of the register file has the same reset as its sticky
 # bits.
 set reset_registers {}
@@ -214,7 +215,7 @@ foreach {role master pins} $plan {
     choose $role $master {*}[dict get $aims $role]
   }
 }
-# Flops last, between the gates around them
+# Cells on new nets alone, between the chosen cells they share nets with
 foreach {role master pins} $plan {
   if {[dict exists $chosen $role]} {
     continue

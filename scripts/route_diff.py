@@ -13,7 +13,14 @@ SEGMENT = re.compile(r"(?:ROUTED|NEW)\s+(\S+)")
 
 
 def layers(routing):
-    return collections.Counter(SEGMENT.findall(routing))
+    """The wire and via statements of a routing, by the layer they start on."""
+    found = collections.defaultdict(collections.Counter)
+    for statement in re.split(r"\s(?=NEW\s)", routing):
+        statement = statement.strip().rstrip(";").strip()
+        match = SEGMENT.match(statement)
+        if match:
+            found[match.group(1)][statement[match.start(1):]] += 1
+    return found
 
 
 def main():
@@ -45,11 +52,11 @@ def main():
     by_layer = collections.Counter()
     for kind, names in (("new", added), ("rewired", rewired), ("rerouted only", rerouted)):
         for name in names:
-            before = layers(start[name][1]) if name in start else collections.Counter()
+            before = layers(start[name][1]) if name in start else {}
             after = layers(final[name][1])
             touched = sorted(set(before) | set(after))
             for layer in touched:
-                if before[layer] != after[layer]:
+                if before.get(layer) != after.get(layer):
                     by_layer[layer] += 1
             lines.append(f"{kind:13} {name}: layers {' '.join(touched) or 'none'}")
     for name in removed:
