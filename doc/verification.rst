@@ -86,6 +86,46 @@ runs.
        raised while enabled stays refused when the enable is cleared during
        the handshake; a start raised during a run gives a second run
 
+Release 1.2 checks
+------------------
+
+The plate-sent bit of release 1.2 is tested by the patched bench
+(``eco/tb.patch``, applied with the RTL patch to copies in
+``build/eco/src``); ``tb/`` itself is release 1.1's and locked. The twelve
+runs stay, and the workload's stimulus is unchanged, so its log and power
+window are release 1.1's. Every run's ``STATUS`` checks now expect bit 7 as
+the plate stream sets it. The new checks are:
+
+- ``registers``: bit 7 set after plates, kept by writes of 0 and by writes
+  of 1 to the other bits, cleared by a write of 1; ``IRQ_ENABLE`` reads
+  back bit 7 and masks the other unused bits; ``reg_irq`` with the enable
+  set and not without it. Then one-beat plates of failed candidates are
+  held at the plate port and let through at offsets of clk cycles around a
+  ``STATUS`` access: at each offset a read tells whether the plate came
+  before the access, and a W1C write at the same offset must leave the bit
+  set exactly when the plate met or followed the write, so the offsets
+  cover the cycle in which a set and a clear meet, where the set wins.
+- ``reset_core``: with the bit set and enabled, ``rst_n`` alone in mid
+  traffic clears bit, enable and ``reg_irq``, and a read raised during the
+  reset gives the reset value in the first access after the release.
+- ``reset_reg``: the bit and its enable are kept through ``reg_rst_n``; a
+  W1C write cut off by ``reg_rst_n`` while a failed candidate sets the bit
+  again is performed at most once; a W1C write in the first access after
+  the release clears it.
+- ``reset_test``: ``trst_n`` while a plate is sent leaves the bit to be
+  set, and an access at the release of ``trst_n`` reads it.
+- ``reset_all``: all resets together while a frame streams, with the bit
+  set and enabled, clear both bits and ``reg_irq``, and a read raised during
+  them gives the reset value.
+
+The patched bench fails on release 1.1's RTL in every run, and on release
+1.1's final netlist in the two runs tried (run 014):
+
+.. code-block:: text
+
+   registers:  ERROR at 6647.8 ns: all ones: register 02 reads 00000038, expected 000000b8
+   reset_core: ERROR at 123697.8 ns: reg_irq is 0, expected 1: STATUS.plate_sent set and enabled before rst_n
+
 Results
 -------
 
