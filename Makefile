@@ -303,7 +303,8 @@ ci-flow: $(BUILD)/4_place_timing.rpt $(BUILD)/5_groute.odb $(BUILD)/5_cts_timing
 
 # The ECO on the routed database of the flow above: its routes and reports,
 # the free spares, the proof of its final netlist against the patched RTL,
-# and the ECO configuration's lock, design and patched bench.
+# and, at the same time, the ECO configuration's lock, design and patched
+# bench.
 ci-eco: $(ECO_SOURCES)/design.json $(ECO_BUILD)/7_final.odb
 	python3 scripts/route_diff.py --start $(BUILD)/6_final.def --final $(ECO_BUILD)/7_final.def \
 	  --report $(ECO_BUILD)/7_route_diff.txt > /dev/null
@@ -311,8 +312,12 @@ ci-eco: $(ECO_SOURCES)/design.json $(ECO_BUILD)/7_final.odb
 	python3 scripts/check_route.py --report $(ECO_BUILD)/7_final.rpt --drc $(ECO_BUILD)/7_final_drc.rpt \
 	  --timing $(ECO_BUILD)/7_eco.rpt --pending signoff/pending
 	$(CHECK_SPARES) --free-only --def $(ECO_BUILD)/7_final.def
-	$(MAKE) eco-equiv
-	signoff run signoff/spello_eco.toml --only lock,design,bench --out $(dir $(BUILD))signoff/eco_test
+	@mkdir -p $(dir $(BUILD))signoff
+	status=0; \
+	  signoff run signoff/spello_eco.toml --only lock,design,bench --out $(dir $(BUILD))signoff/eco_test \
+	    > $(dir $(BUILD))signoff/eco_test.log 2>&1 & bench=$$!; \
+	  $(MAKE) eco-equiv || status=1; \
+	  wait $$bench || status=1; cat $(dir $(BUILD))signoff/eco_test.log; exit $$status
 	@echo "ci-eco: $$(( $$(date +%s) - $(CI_START) )) s"
 
 # WHOLE SIGN-OFF
@@ -322,12 +327,14 @@ ci-eco: $(ECO_SOURCES)/design.json $(ECO_BUILD)/7_final.odb
 # on both with their planted faults, the integrator's read-in of both sets
 # of views, and then the whole sign-off run of each configuration, whose
 # supply currents the current-density check reads. The two sign-off runs go
-# side by side unless SIGNOFF_SIDE_BY_SIDE is 0. Every part runs even when
-# an earlier one fails, and the target fails if any did. It runs outside CI.
+# one after the other, because each takes about 31 GB at its peak on this
+# 47 GB machine; SIGNOFF_SIDE_BY_SIDE=1 runs them together where memory
+# allows. Every part runs even when an earlier one fails, and the target
+# fails if any did. It runs outside CI.
 SIGNOFF_OUT ?= $(dir $(BUILD))signoff/whole
 ECO_SIGNOFF_OUT ?= $(dir $(BUILD))signoff/eco_whole
 SIGNOFF_ARGS ?=
-SIGNOFF_SIDE_BY_SIDE ?= 1
+SIGNOFF_SIDE_BY_SIDE ?= 0
 .PHONY: signoff eco-integrator
 signoff: $(BUILD)/6_final.gds views $(ECO_BUILD)/7_final.gds eco-views
 	status=0; \

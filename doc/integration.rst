@@ -189,7 +189,10 @@ The hand-off views are built by ``make views`` into ``build/views``: the
 filled GDS, the LEF abstract, Liberty at the slow, typical and fast corners,
 the final netlist, SPEF and one SDC per mode. The LEF and the three Liberty
 files are also committed in ``views/``, and sign-off holds every build to
-them. Their state is in the README.
+them. Release 1.2's views are built by ``make eco-views`` into
+``build/eco_views`` from the ECO's final database, and its LEF and Liberty
+are committed in ``views/eco/``. The LEF is release 1.1's, since no pin,
+outline or blockage changed. Their state is in the README.
 
 The timing models are written from the routed design with its extracted
 parasitics, one corner a session (slow, typical, fast). The SPEF files come
