@@ -392,3 +392,18 @@ eco-simulations: $(ECO_BUILD)/7_final.odb $(ECO_SOURCES)/design.json
 eco-bist-sim:
 	$(MAKE) --no-print-directory bist-sim FINAL_NETLIST=$(ECO_BUILD)/7_final.v BIST_LOG=$(ECO_BUILD)/bist/bist_sim.log \
 	  BENCH_FILES="$(ECO_BENCH)"
+
+# ONE BENCH RUN ON A NETLIST
+# Any run of the top-level bench on a netlist, from X without timing, for
+# example the patched bench on release 1.1's final netlist. The run's
+# verdict is its last line.
+BENCH_TEST ?= registers
+BENCH_LOG ?= $(dir $(FINAL_NETLIST))bench_$(BENCH_TEST).log
+.PHONY: netlist-bench
+netlist-bench:
+	@test -f $(FINAL_NETLIST) || { echo "netlist-bench: no netlist $(FINAL_NETLIST)"; exit 1; }
+	@$(SIM) sim -f tools/kit_models.f $(FINAL_NETLIST) $(BENCH_FILES) --top spello_tb $(SIM_THREADS) -nospecify \
+	  --seed 1 +test=$(BENCH_TEST) +period_ns=$(BIST_PERIOD_NS) > $(BENCH_LOG) 2>&1; status=$$?; \
+	  grep -m 5 -E 'ERROR|BENCH FAIL' $(BENCH_LOG); \
+	  echo "netlist-bench $(BENCH_TEST) on $(FINAL_NETLIST): simulator exit $$status, last line: $$(tail -n 1 $(BENCH_LOG))"; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(BENCH_LOG))" = "BENCH PASS" ]
