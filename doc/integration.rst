@@ -177,6 +177,15 @@ changed: the 12 new ones, 19 whose pins changed (the read nets, the two
 rewired register inputs, two reset nets and the eight tie nets), and 3
 that their routes displaced (run 014, ``build/eco/7_route_diff.txt``).
 
+The ECO's sign-off configuration (``signoff/spello_eco.toml``) holds the
+layout to release 1.1's final DEF: placement, base layers, clock tree,
+pins, pin order and outline show no change, and no cell was added, removed,
+moved or resized. Timing and power are release 1.1's to within 0.1 ps of
+setup slack (+0.177 ns) and 1 uW (130.5 mW) in run 014. The LEF is
+unchanged, and no value of the Liberty models moves by more than 2.8 ps at
+the slow corner, 1.4 ps at the typical and 0.8 ps at the fast one
+(``views/eco/`` against ``views/``).
+
 A further metal-only fix still has 1,653 free spare cells in all 111
 groups, 1.45% of the cell area, with every flop within 185.7 um of a group
 that has free cells (``make eco-check-layout``), and 216 free spare flops

@@ -510,5 +510,22 @@ The RTL is frozen at commit ``4f5d3cc``, the last to change ``rtl/``. The
 whole sign-off runs on the routed and filled layout (runs 004 and 005)
 called for no change to it: their misses were all in the back-end scripts.
 From the freeze on, an RTL change needs a reason from a report, a review or
-a failing test, and is listed here with that reason and its commit. No
-change has been made since.
+a failing test, and is listed here with that reason and its commit.
+``rtl/`` itself has not changed since.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Reason
+     - Where
+   * - 1.2
+     - ``STATUS.plate_sent`` (bit 7, W1C) and its interrupt enable
+       (``IRQ_ENABLE`` bit 7) in the register file
+     - a feature asked for after release 1.1, made as a metal-only change
+       of release 1.1's layout
+     - ``eco/rtl.patch`` (``76b80b1``), applied by ``make`` to a copy;
+       the two bits are spare flops on the ungated clock, so the enable
+       bit loads through its own condition rather than the configuration
+       clock gate

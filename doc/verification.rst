@@ -188,6 +188,29 @@ Each figure names the commit it was run on.
    * - Well gap at the SRAMs (``scripts/check_well_gap.py``)
      - pass, closest cell 2.275 um
      - run 012
+   * - Release 1.2, sign-off of the ECO configuration (bench, coverage,
+       mutants, gate simulation, equiv, rtl, frozen and the rest)
+     - SIGNOFF PASS, 32 checks: 12 runs pass on the patched RTL; coverage
+       98.7% of lines and 97.5% of branches; mutants 27 of 30, 20 of 20 in
+       control logic; gate simulation 24 of 24 items; frozen 6 of 6
+     - run 014 (``79de20d``)
+   * - Release 1.2, patched bench on release 1.1
+     - fails: every run on the RTL, ``registers`` and ``reset_core`` on the
+       final netlist (``make netlist-bench``)
+     - run 014
+   * - Release 1.2, proof of the ECO's final netlist against the patched
+       RTL (``make eco-equiv``, also in CI)
+     - EQUIVALENT, 6,018 of 6,018 compare points
+     - run 014
+   * - Release 1.2, scan shift, reset X check and memory BIST on the ECO's
+       final netlist (``make eco-simulations``)
+     - 16 of 16 chains; 14 control outputs known; 24 of 24 macros, 5 of 5
+       planted faults reported alone
+     - run 014
+   * - Release 1.2, net search and route comparison of the ECO
+       (``make eco-nets-case route-diff-case``)
+     - each fails on its bad case
+     - ``79de20d``
 
 Of draw 1's three survivors, two (a read clock-gate enable stuck on, and the
 extractor macro's BIST write bit stuck on) change no output, because a macro

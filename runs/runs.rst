@@ -149,3 +149,13 @@ otherwise.
      - unchanged
      - die 6.956
      - 013_views_signoff_extraction.rst
+   * - 014
+     - release 1.1's build (run 012) with the ECO of ``79de20d`` (patched RTL)
+     - metal-only ECO and its views; ``signoff run signoff/spello_eco.toml --record`` SIGNOFF PASS (32 checks); release run on the same build; ``make signoff`` from a clean checkout not run
+     - sign-off +0.177 (+0.120 at the ECO stage)
+     - 0
+     - sign-off +0.076
+     - unchanged (4 edges at release 1.1's global route)
+     - 0 router violations, 0 kit DRC markers
+     - die 6.956
+     - 014_eco_release_1_2.rst

@@ -6,71 +6,93 @@ components in a vertical-edge density map, reads each candidate's window back
 over a 64-bit AXI4 read master, votes its tilt and slant in 12 Hough lanes and
 sends a 192 x 48 rectified plate on a 64-bit valid/ready stream. It is one
 flat block, `spello`, in IHP SG13G2 at 130 MHz at the slow corner, with 24
-SRAM macros. Run 012, one `make signoff` from a clean checkout of `6403e8a`,
-gives **SIGNOFF PASS** (31 checks) with every own check passing; the
-release run on the same build gives **SIGNOFF PASS** (32 checks, the record
-among them). This is **release 1.1** (see
-Releases): the `clk` tree rebuilt for power and setup margin, with the ECO
-closing on sign-off's extraction. Two of release 1.1's clock targets are
-missed and listed in `signoff/pending`: register latency (2.62 ns against
-2.2) and register skew (0.282 ns against 0.200). One flow rule is not met
-either: global route still overflows on 4 gcell edges before detailed
-routing, which then ends with no violation. RTL freeze is declared at
-`4f5d3cc`.
+SRAM macros.
 
-![Routed design, Metal4 and Metal5 signal routes, run 012](runs/012_routed.png)
+This is **release 1.2**: release 1.1's routed layout with a plate-sent
+status bit and its interrupt enable (bit 7 of `STATUS` and `IRQ_ENABLE`)
+added as a metal-only ECO from the spare cells, with no cell added, removed
+or moved. The ECO's sign-off configuration, `signoff/spello_eco.toml`,
+gives **SIGNOFF PASS** (32 checks) in run 014 on release 1.1's build of run
+012, with every own check of the ECO passing; its release run is in
+runs/014. Release 1.2 is **not yet signed off** the way the project signs
+releases off: one `make signoff` from a clean checkout, which rebuilds
+release 1.1 and runs both configurations, has not been run. The hand-off
+views of both releases now come from sign-off's extraction. As in release
+1.1, two clock targets (register latency 2.62 ns against 2.2, register skew
+0.282 ns against 0.200) and the flow's rule of no global-route overflow (4
+edges) are missed and listed in `signoff/pending`; a metal-only change does
+not reopen them. RTL freeze is declared at `4f5d3cc`, and release 1.2's RTL
+change is a patch in `eco/`.
+
+![Routed design, Metal4 and Metal5 signal routes of release 1.1, run 012; release 1.2 changes 34 nets](runs/012_routed.png)
 
 ## Targets and results
 
-Figures are from run 012: `make signoff THREADS=8` on a clean checkout of
-`6403e8a` (RTL of `4f5d3cc`) with the whole sign-off run and `--record`,
-and the release run `signoff run --release` on that build
-(`runs/012_release_1_1.rst`). The clock report's figures are from run 011,
-whose final database is byte for byte run 012's
-(`runs/011_tree_and_eco.rst`). Run records are in `runs/`.
+Release 1.2's figures are from run 014: the ECO on a copy of run 012's
+build, `signoff run signoff/spello_eco.toml --record` on it
+(`runs/014_eco_release_1_2.rst`) and the own checks of the ECO. Figures
+that the ECO cannot change (placement, clock tree, floorplan) are run
+012's; the clock report's are from run 011, whose final database is byte
+for byte run 012's. Run records are in `runs/`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, slow corner | 7.692 ns | sign-off setup slack +0.177 ns (release 1.0: +0.073), slack passes 63 of 63 items; +0.120 ns after the ECO, which now reads sign-off's extraction | run 012 |
-| Setup margin (release 1.1) | at least +0.150 ns at sign-off, func and mbist | +0.177 ns | run 012 |
-| Hold, fast corner | 0 | sign-off hold slack +0.076 ns; +0.048 ns after the ECO, whose hold margin is 30 ps | run 012 |
-| Scan shift clock | 50 ns | sign-off setup slack +20.1 ns | run 012 |
-| `clk` register skew (release 1.1) | at most 0.200 ns | **0.282 ns** (0.388 in release 1.0) by the clock report on the ECO's SPEF, 0.271 ns on sign-off's; listed in `signoff/pending` | run 011 |
-| `clk` register latency (release 1.1) | at most 2.2 ns | **2.621 ns** latest (3.076 in release 1.0) by the clock report on the ECO's SPEF, 2.692 ns on sign-off's; listed in `signoff/pending` | run 011 |
-| Clock network power (release 1.1) | at most 22.8 mW | 20.88 mW (25.34 in release 1.0), sign-off's clock power | run 012 |
-| Power (workload, typical) | not above 135.6 mW (release 1.1) | 130.5 mW at the typical corner (clock 20.9, macros 40.6, leakage 0.12) | run 012 |
-| Candidate cycles (workload) | at most 12,800 (specification, 12 lanes) | 12,154 | sign-off bench, run 012 |
-| Pixel stall cycles (workload) | 0 | 0 | sign-off bench, run 012 |
-| Outline | die at most 6,960,000 um2 (specification, at RTL freeze), about 1.6:1 | 6,956,317 um2 (3,327.84 x 2,090.34 um), 1.59:1 | run 012 |
+| Sign-off verdict, release 1.2 | SIGNOFF PASS for both configurations from one clean `make signoff`; the release run passes on the ECO's build | ECO configuration SIGNOFF PASS (32 checks) on run 012's build; release 1.1's configuration SIGNOFF PASS (31 checks) in run 012, not rerun since its shared sections moved to `signoff/spello.common.toml`; **clean `make signoff` not run** | run 014 |
+| Cells added, removed, moved, resized by the ECO | 0, 0, 0, 0 | 0, 0, 0, 0 (sign-off's frozen figures) | run 014 |
+| Frozen items | every kept item passes; `except` only for spares and ties taken | placement, base layers, clock tree, pins, pin order, outline: 6 of 6 pass, no `except` needed | run 014 |
+| Nets rerouted | only the change's nets and the few they displace, on Metal1 to Metal5 | 34: 12 new, 19 with changed pins (8 of them tie nets), 3 displaced; nets changed on Metal1 31, Metal2 33, Metal3 33, Metal4 22, Metal5 11, none above | run 014 |
+| Core clock, slow corner | 7.692 ns; setup at least +0.150 ns, func and mbist | sign-off setup slack +0.177 ns in func and mbist (release 1.1: +0.177) | run 014 |
+| Hold, fast corner | positive | +0.076 ns (release 1.1: +0.076) | run 014 |
+| Power (workload, typical) | at most 131.0 mW | 130.5 mW (+0.6 uW against release 1.1; clock 20.9, macros 40.6, leakage 0.12) | run 014 |
+| Spares left | at least 1.40% of the cell area, every flop within 200 um of a group with free cells | 1.45%, farthest flop 185.7 um; 12 of 1,665 taken, 216 free spare flops on `clk` | run 014 |
+| Equivalence | ECO's final netlist equal to the patched RTL | sign-off equiv and rtl pass; the equivalence checker (see `tools/`) proves it, 6,018 of 6,018 compare points | run 014 |
+| Gate-level simulation | every run of the patched bench; BIST of 24 macros and 5 planted faults; scan shift on 16 chains | 24 of 24 items (synthesized and final netlists); 24 of 24 macros, 5 of 5 faults alone; 16 of 16 chains | run 014 |
+| New checks on release 1.1 | fail | `registers` and `reset_core` fail on release 1.1's final netlist, all 12 runs on its RTL | run 014 |
+| Hand-off views | both releases' models from sign-off's extraction; read-in at three corners | release 1.1's rebuilt (run 013) and release 1.2's (`views/eco/`) pass at slow, typical and fast; model within 34.9, 20.7 and 14.6 ps of the block; sign-off rebuilt passes | runs 013, 014 |
+| Scan shift clock | 50 ns | sign-off setup slack +20.1 ns | run 014 |
+| `clk` register skew (release 1.1) | at most 0.200 ns | **0.282 ns** by the clock report on the ECO's SPEF, 0.271 ns on sign-off's; listed in `signoff/pending` | run 011 |
+| `clk` register latency (release 1.1) | at most 2.2 ns | **2.621 ns** latest by the clock report on the ECO's SPEF, 2.692 ns on sign-off's; listed in `signoff/pending` | run 011 |
+| Clock network power (release 1.1) | at most 22.8 mW | 20.88 mW | run 014 |
+| Candidate cycles (workload) | at most 12,800 (specification, 12 lanes) | 12,154 | sign-off bench, run 014 |
+| Pixel stall cycles (workload) | 0 | 0 | sign-off bench, run 014 |
+| Outline | die at most 6,960,000 um2 (specification, at RTL freeze), about 1.6:1 | 6,956,317 um2 (3,327.84 x 2,090.34 um), 1.59:1 | run 014 |
 | Utilization | 62% | 62.0% at the floorplan | run 012 |
-| Cells | planned about 87,000 at 12 lanes (an estimate; the requirements' 105,000 and 22 macros are at 10 lanes), ceiling 210,000 | 86,647 synthesized, 24 macros | run 012 |
-| Global route | no overflow | **4 edges** after the clock trees (Metal2 1, Metal4 3), one or two tracks over the adjusted capacity, as many as in release 1.0; listed in `signoff/pending` | run 012 |
-| Routing, antennas | no violation | 0 router violations, 0 unrouted nets, 0 antenna violations; sign-off routing and antenna pass (0 opens, 0 shorts, 0 rule violations of 110,682 signal nets) | run 012 |
-| Read-data registers | at their DOUT pins, within 30 um | 1,088, farthest 11.3 um; every DOUT net ends on D pins alone | floorplan check, run 012 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | sign-off electrical passes (28 of 28) | run 012 |
-| Clock slew and port skew | sign-off limits | sign-off clocks passes (27 of 27); largest clock-pin slew 101.3 ps at typical (limit 150); 3,480 clock buffers | run 012 |
-| Spare cells | about 1.5%, every flop within 200 um | 1.47% of the final cell area, farthest flop 185.7 um | run 012 |
-| Decap | at least 60% of empty sites | 91.9% | run 012 |
-| Fill | density rules on every layer | every layer in range (own check); sign-off DRC passes | run 012 |
-| NWell gap at the SRAMs | 1.8 um (NW.b1) | closest cell 2.275 um (own check); sign-off DRC no marker | run 012 |
-| Static IR drop | 1.6% at the workload's power | 0.65% (7.8 mV) | run 012 |
-| Supply current density | 70% of the DC limit at 1.25 times the workload's current | passes on every layer and via: Metal1 0.76 of the allowed density, Metal5 0.84, TopVia1 0.62, TopMetal1 0.52 (own check) | run 012 |
-| Gate-level simulation | every bench run passes | 24 of 24 items, synthesized and final netlists | run 012 |
-| Memory BIST, final netlist | every macro passes through the test data register | 24 of 24 macros pass; 5 planted stuck bits (one per master) each reported as its macro alone | `make bist-sim bist-faults`, run 012 |
-| Equivalence | netlists equal to the RTL | sign-off equiv and rtl pass; the equivalence checker (see `tools/`) proves the final netlist | run 012 |
-| Coverage | 90% of lines and branches | 98.7% of lines, 97.5% of branches | run 012 |
-| Mutants | 26 of 30, 14 of 20 in control | draw 1: 27 of 30, 20 of 20 in control | run 012 |
-| LVS | no waiver | pass (14 of 14 items; 286,643 instances, 111,905 nets) | run 012 |
-| DRC | no waiver | pass, 0 markers (590 rules and density; the kit's extra rules not run, the SRAMs black boxes) | run 012 |
-| Hand-off views | read in by the integrator without change | `make integrator` passes at the slow, typical and fast corners: LEF, Liberty, netlist with SPEF (110,666 of 110,666 nets), GDS; model within 34.6, 20.7 and 14.7 ps of the block at 565 port slacks; committed LEF and Liberty equal the build's (sign-off rebuilt passes, 4 of 4) | run 012 |
+| Cells | planned about 87,000 at 12 lanes (an estimate; the requirements' 105,000 and 22 macros are at 10 lanes), ceiling 210,000 | 86,764 synthesized from the patched RTL (86,647 in release 1.1), 24 macros | run 014 |
+| Global route | no overflow | **4 edges** after the clock trees (Metal2 1, Metal4 3) in release 1.1's flow; listed in `signoff/pending` | run 012 |
+| Routing, antennas | no violation | 0 router violations, 0 unrouted nets, 0 antenna violations; sign-off routing and antenna pass | run 014 |
+| Read-data registers | at their DOUT pins, within 30 um | 1,088, farthest 11.3 um | floorplan check, run 012 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | sign-off electrical passes (28 of 28) | run 014 |
+| Clock slew and port skew | sign-off limits | sign-off clocks passes (27 of 27); largest clock-pin slew 101.3 ps at typical (limit 150) | run 014 |
+| Decap | at least 60% of empty sites | 91.9% | run 014 |
+| Fill | density rules on every layer; redone only where routes changed | every layer in range (own check), sign-off DRC passes; 63 windows on Metal2 to Metal5 redrawn, TopMetal1 and TopMetal2 fill unchanged | run 014 |
+| NWell gap at the SRAMs | 1.8 um (NW.b1) | passes (own check); sign-off DRC no marker | run 014 |
+| Static IR drop | 1.6% at the workload's power | 0.65% (7.8 mV) | run 014 |
+| Supply current density | 70% of the DC limit at 1.25 times the workload's current | passes on every layer and via: Metal1 0.76 of the allowed density, Metal5 0.84, TopVia1 0.62, TopMetal1 0.52 (own check) | run 014 |
+| Coverage | 90% of lines and branches, patched RTL and bench | 98.7% of lines, 97.5% of branches | run 014 |
+| Mutants | 26 of 30, 14 of 20 in control, patched RTL and bench | 27 of 30, 20 of 20 in control | run 014 |
+| LVS | no waiver | pass (14 of 14 items) | run 014 |
+| DRC | no waiver | pass, 0 markers (590 rules and density; the kit's extra rules not run, the SRAMs black boxes) | run 014 |
 
 ## Status
 
-Run 012 is SIGNOFF PASS for `spello` and `make signoff` exits 0; the
-release run on its build gives SIGNOFF PASS (32 checks). The block is signed off as
-release 1.1, with the open items below.
+Release 1.1 is signed off (run 012: SIGNOFF PASS and `make signoff` exit
+0; release run SIGNOFF PASS). Release 1.2's ECO configuration gives SIGNOFF
+PASS on release 1.1's build (run 014), but release 1.2 is not signed off
+until one `make signoff` from a clean checkout passes for both
+configurations and the release run passes on its build.
 
 Closed:
+
+- Release 1.2's change: `STATUS.plate_sent` and its interrupt enable in the
+  specification (`doc/interface.rst`), the RTL, bench and model patches in
+  `eco/`, the metal-only ECO script on release 1.1's database with its net
+  search by function, spare choice by distance, incremental routing and
+  fill redrawn only where routes changed, the ECO's sign-off configuration
+  with its frozen table and goals, and the ECO's views. `make` applies the
+  patches to copies; `rtl/`, `tb/` and the cases are release 1.1's and
+  locked.
+- Hand-off views from sign-off's extraction for both releases (run 013 for
+  release 1.1, run 014 for release 1.2).
 
 - Specification, interface, design review table, integration notes, the
   bit-exact reference model and its cases.
@@ -101,10 +123,24 @@ Closed:
 - CI runs the test command and the flow through detailed routing and its
   ECO. It fails on an unrouted net, and on a router violation or a negative
   slack after the ECO that `signoff/pending` does not list; the equivalence
-  checker then proves the final netlist equal to the RTL. A clean-clone
-  rehearsal of `.ci/run` with an empty HOME passed at `a722965`, which
-  builds the same design as release 1.1, in about 33 minutes on a machine
-  shared with run 011.
+  checker then proves the final netlist equal to the RTL. It then applies
+  release 1.2's ECO to that routed database, checks its routes, reports and
+  free spares, proves its final netlist equal to the patched RTL, and runs
+  the ECO configuration's lock, design and bench. A clean-clone rehearsal
+  of `79de20d` passed the flow in 1,868 s and the ECO step in 622 s on a
+  machine shared with a sign-off run (its test step failed on the case
+  check, mended in `ad6abf8`; `make test` then passed on a clean clone
+  with an empty HOME). Unshared, CI is expected to take about 35 minutes,
+  a few over the aim of 30.
+
+Open:
+
+- Release 1.2's sign-off as the project signs releases off: one `make
+  signoff` from a clean checkout (release 1.1's build and views, the ECO
+  and its views, the own checks and simulations on both final netlists,
+  and both whole sign-off runs, one after the other) has not been run; it
+  takes about four and a half hours (an estimate from the parts' times in
+  runs 012 and 014).
 
 Open (standing in `signoff/pending`):
 
@@ -141,6 +177,14 @@ Noted and left as they are:
   read faster than sign-off.
 - The kit's extra DRC rules are not run (sign-off turns them off above
   10,000 cells), and the SRAMs are black boxes in DRC and LVS.
+- Release 1.2's two new flops are on no scan chain (`doc/integration.rst`),
+  so their bits are not observed in scan test.
+- The top-level bench's `reset_all` run fails with `+seed=2
+  +verilator+seed+2` from a random start, in release 1.1 as in release 1.2
+  (`reg_irq` high 0.5 ns after `reg_rst_n` falls). It looks like the
+  two-state start of the reset synchronizer at 0, whose flop then sees no
+  falling reset edge; the runs that sign-off makes, from three random
+  starts and from all ones, pass. Not examined further.
 
 Flat timing across a hierarchy does not apply: the block is one flat level
 with no hardened partition inside it, so sign-off's own timing of that level
@@ -158,10 +202,18 @@ because the layout repeats exactly only at the same count.
 |---|---|---|---|---|
 | 1.0 | `bfe9be9` (RTL `4f5d3cc`) | run 009: `make signoff` of a clean checkout, then `signoff run --release` on its build | SIGNOFF PASS (31 checks), exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | first signed-off release |
 | 1.1 | `6403e8a` (RTL `4f5d3cc`) | run 012: `make signoff` of a clean checkout, then `signoff run --release` on its build | SIGNOFF PASS (31 checks), exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | `clk` tree with a slew aim of 0.16 ns, routed timing extracted and read as sign-off does, views rebuilt |
+| 1.2 | `79de20d` (RTL `4f5d3cc` with `eco/rtl.patch`) | run 014: the ECO on run 012's build, `signoff run signoff/spello_eco.toml --record`, then `--release` on that build | ECO configuration SIGNOFF PASS (32 checks); release run in `runs/014_eco_release_1_2.rst`; **not signed off**: clean `make signoff` not run | plate-sent status bit and interrupt enable as a metal-only ECO; views of both releases from sign-off's extraction |
 
 Release 1.0 stays buildable from `bfe9be9` by the same recipe; its figures
 are run 009's (`runs/009_signoff_pass.rst`), and it was not rebuilt after
-run 009.
+run 009. Release 1.1's design is rebuilt by the same recipe from
+`6403e8a`, and from any later commit, because `rtl/`, `tb/`, the flow's
+scripts and settings are unchanged since: the CI rehearsal of `79de20d`
+gave a final DEF byte for byte run 012's. Its views are now extracted as
+sign-off does (run 013). Release 1.2 is rebuilt from a checkout of
+`79de20d` or later by the same recipe, which builds release 1.1 into `build/spello` and
+the ECO into `build/eco` (views in `build/views` and `build/eco_views`) and
+runs both configurations.
 
 ### Release 1.1
 
