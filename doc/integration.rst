@@ -42,7 +42,9 @@ Test
   ``tck``. There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``, 15 of
   1,219 flops and one of 1,213 (run 012); chains that cross from one clock
   domain to another do so through a lockup latch. The 222 spare flops are on
-  no chain.
+  no chain, and release 1.2's two flops, taken from them, stay off the
+  chains: the chains are release 1.1's, and the scan shift passes on all 16
+  of them on release 1.2's final netlist (run 014).
 
 Outline, supplies and keep-outs
 -------------------------------
