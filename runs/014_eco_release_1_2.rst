@@ -20,7 +20,9 @@ stage of run 013:
   (``79de20d``): **SIGNOFF PASS**, 32 checks passed, ``levels`` and
   ``record`` not applicable, exit 0, 97 minutes;
 - ``signoff run signoff/spello_eco.toml --release -j 10`` on the same
-  build, with the record of the first run (below).
+  build, with the record of the first run (``900eb55``): **SIGNOFF PASS**,
+  33 checks passed (the record's 19 items among them), ``levels`` not
+  applicable, release mode, exit 0, 91 minutes.
 
 Not run: ``make signoff`` from a clean checkout, which rebuilds release
 1.1 and runs both configurations.
@@ -40,6 +42,12 @@ Not run: ``make signoff`` from a clean checkout, which rebuilds release
    PASS  faults       5 of 5 items passed, 24 s
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS spello_eco: 32 passed; not applicable: levels, record
+
+   release run:
+   PASS  drc          3 of 3 items passed, 5452 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS spello_eco: 33 passed; not applicable: levels
 
 The ECO
 -------
@@ -152,3 +160,14 @@ mended in ``ad6abf8``, after which ``make test`` passed on a clean clone
 with an empty HOME. The rehearsal's release 1.1 final DEF is byte for byte
 run 012's (md5 ``35eab32a0d58cc6005905e9bc8b1c7a3``), and its ECO took the
 same spares and changed the same 34 nets.
+
+The recipe of ``make signoff`` was run once on a clean clone of ``579af01``
+whose build was a copy of this one, with ``SIGNOFF_ARGS="--only lock"`` to
+leave out the two whole sign-off runs: the GDS and views of both releases
+were rebuilt (the clone's scripts are newer than the copied build), and
+every own check and simulation of both releases passed, including both
+proofs, BIST with its faults on both final netlists and both integrator
+read-ins. The target then failed, as it must with ``--only lock``: the
+sign-off runs judged nothing and left no supply currents for the current
+checks. ``make ci-eco`` on that clone passed in 572 s at 4 threads, with
+the ECO configuration's bench beside the proof.

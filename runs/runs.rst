@@ -151,7 +151,7 @@ otherwise.
      - 013_views_signoff_extraction.rst
    * - 014
      - release 1.1's build (run 012) with the ECO of ``79de20d`` (patched RTL)
-     - metal-only ECO and its views; ``signoff run signoff/spello_eco.toml --record`` SIGNOFF PASS (32 checks); release run on the same build; ``make signoff`` from a clean checkout not run
+     - metal-only ECO and its views; ``signoff run signoff/spello_eco.toml --record`` SIGNOFF PASS (32 checks); release run on the same build SIGNOFF PASS (33 checks, record 19 of 19); ``make signoff`` from a clean checkout not run
      - sign-off +0.177 (+0.120 at the ECO stage)
      - 0
      - sign-off +0.076

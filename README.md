@@ -13,8 +13,8 @@ status bit and its interrupt enable (bit 7 of `STATUS` and `IRQ_ENABLE`)
 added as a metal-only ECO from the spare cells, with no cell added, removed
 or moved. The ECO's sign-off configuration, `signoff/spello_eco.toml`,
 gives **SIGNOFF PASS** (32 checks) in run 014 on release 1.1's build of run
-012, with every own check of the ECO passing; its release run is in
-runs/014. Release 1.2 is **not yet signed off** the way the project signs
+012, with every own check of the ECO passing, and its release run on that
+build gives **SIGNOFF PASS** (33 checks, record 19 of 19). Release 1.2 is **not yet signed off** the way the project signs
 releases off: one `make signoff` from a clean checkout, which rebuilds
 release 1.1 and runs both configurations, has not been run. The hand-off
 views of both releases now come from sign-off's extraction. As in release
@@ -37,7 +37,7 @@ for byte run 012's. Run records are in `runs/`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Sign-off verdict, release 1.2 | SIGNOFF PASS for both configurations from one clean `make signoff`; the release run passes on the ECO's build | ECO configuration SIGNOFF PASS (32 checks) on run 012's build; release 1.1's configuration SIGNOFF PASS (31 checks) in run 012, not rerun since its shared sections moved to `signoff/spello.common.toml`; **clean `make signoff` not run** | run 014 |
+| Sign-off verdict, release 1.2 | SIGNOFF PASS for both configurations from one clean `make signoff`; the release run passes on the ECO's build | ECO configuration SIGNOFF PASS (32 checks) on run 012's build, release run SIGNOFF PASS (33 checks, record 19 of 19); release 1.1's configuration SIGNOFF PASS (31 checks) in run 012, not rerun since its shared sections moved to `signoff/spello.common.toml`; **clean `make signoff` not run** | run 014 |
 | Cells added, removed, moved, resized by the ECO | 0, 0, 0, 0 | 0, 0, 0, 0 (sign-off's frozen figures) | run 014 |
 | Frozen items | every kept item passes; `except` only for spares and ties taken | placement, base layers, clock tree, pins, pin order, outline: 6 of 6 pass, no `except` needed | run 014 |
 | Nets rerouted | only the change's nets and the few they displace, on Metal1 to Metal5 | 34: 12 new, 19 with changed pins (8 of them tie nets), 3 displaced; nets changed on Metal1 31, Metal2 33, Metal3 33, Metal4 22, Metal5 11, none above | run 014 |
@@ -77,9 +77,10 @@ for byte run 012's. Run records are in `runs/`.
 
 Release 1.1 is signed off (run 012: SIGNOFF PASS and `make signoff` exit
 0; release run SIGNOFF PASS). Release 1.2's ECO configuration gives SIGNOFF
-PASS on release 1.1's build (run 014), but release 1.2 is not signed off
-until one `make signoff` from a clean checkout passes for both
-configurations and the release run passes on its build.
+PASS on release 1.1's build (run 014), and so does its release run there,
+but release 1.2 is not signed off until one `make signoff` from a clean
+checkout passes for both configurations and the release run passes on its
+build.
 
 Closed:
 
@@ -202,7 +203,7 @@ because the layout repeats exactly only at the same count.
 |---|---|---|---|---|
 | 1.0 | `bfe9be9` (RTL `4f5d3cc`) | run 009: `make signoff` of a clean checkout, then `signoff run --release` on its build | SIGNOFF PASS (31 checks), exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | first signed-off release |
 | 1.1 | `6403e8a` (RTL `4f5d3cc`) | run 012: `make signoff` of a clean checkout, then `signoff run --release` on its build | SIGNOFF PASS (31 checks), exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | `clk` tree with a slew aim of 0.16 ns, routed timing extracted and read as sign-off does, views rebuilt |
-| 1.2 | `79de20d` (RTL `4f5d3cc` with `eco/rtl.patch`) | run 014: the ECO on run 012's build, `signoff run signoff/spello_eco.toml --record`, then `--release` on that build | ECO configuration SIGNOFF PASS (32 checks); release run in `runs/014_eco_release_1_2.rst`; **not signed off**: clean `make signoff` not run | plate-sent status bit and interrupt enable as a metal-only ECO; views of both releases from sign-off's extraction |
+| 1.2 | `79de20d` (RTL `4f5d3cc` with `eco/rtl.patch`) | run 014: the ECO on run 012's build, `signoff run signoff/spello_eco.toml --record`, then `--release` on that build | ECO configuration SIGNOFF PASS (32 checks); release run SIGNOFF PASS (33 checks, record 19 of 19); **not signed off**: clean `make signoff` not run | plate-sent status bit and interrupt enable as a metal-only ECO; views of both releases from sign-off's extraction |
 
 Release 1.0 stays buildable from `bfe9be9` by the same recipe; its figures
 are run 009's (`runs/009_signoff_pass.rst`), and it was not rebuilt after
