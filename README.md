@@ -127,12 +127,13 @@ Closed:
   checker then proves the final netlist equal to the RTL. It then applies
   release 1.2's ECO to that routed database, checks its routes, reports and
   free spares, proves its final netlist equal to the patched RTL, and runs
-  the ECO configuration's lock, design and bench. A clean-clone rehearsal
-  of `79de20d` passed the flow in 1,868 s and the ECO step in 622 s on a
-  machine shared with a sign-off run (its test step failed on the case
-  check, mended in `ad6abf8`; `make test` then passed on a clean clone
-  with an empty HOME). Unshared, CI is expected to take about 35 minutes,
-  a few over the aim of 30.
+  the ECO configuration's lock, design and bench. The test command runs
+  beside the flow. A clean-clone rehearsal of this arrangement (`.ci/run`
+  of the commit after `ae57230`, empty HOME) passed in 2,109 s: flow and
+  test side by side 1,679 s, ECO step 430 s, on a machine shared with a
+  `make signoff` run at 8 threads; the last CI before it, with the test
+  first, took 2,329 s. Unshared it is expected near the aim of 30 minutes
+  (an estimate).
 
 Open:
 
