@@ -171,29 +171,29 @@ Each figure names the commit it was run on.
    * - Scan shift simulation (``make scan-sim``)
      - all 16 chains shift with their exact length and order, placed and
        final netlists
-     - run 012
+     - runs 012 and 015
    * - Reset X check (``make xsim``, ``make xsim-netlist``)
      - 14 control outputs known for 600 cycles after reset, RTL and netlist
-     - run 012
+     - runs 012 and 015
    * - Supply current density (``scripts/check_current.py``)
      - pass: Metal1 0.76, Metal5 0.84, TopVia1 0.62, TopMetal1 0.52 times
        the allowed density (run 009: Metal1 0.85; run 007: 1.25, failed)
-     - run 012
+     - runs 012 and 015
    * - Memory BIST on the final netlist (``make bist-sim``, ``make bist-faults``)
      - 24 of 24 macros pass; 5 of 5 planted faults reported as their macro alone
-     - run 012
+     - runs 012 and 015
    * - Integrator's read-in of the views (``make integrator``)
      - pass at the slow, typical and fast corners; fails on its damaged LEF
-     - run 012
+     - runs 012 and 015
    * - Well gap at the SRAMs (``scripts/check_well_gap.py``)
-     - pass, closest cell 2.275 um
-     - run 012
+     - pass, closest cell outside the macros' well a tie cell at 2.270 um (run 015)
+     - runs 012 and 015
    * - Release 1.2, sign-off of the ECO configuration (bench, coverage,
        mutants, gate simulation, equiv, rtl, frozen and the rest)
-     - SIGNOFF PASS, 32 checks: 12 runs pass on the patched RTL; coverage
-       98.7% of lines and 97.5% of branches; mutants 27 of 30, 20 of 20 in
+     - SIGNOFF PASS, 32 checks in each run: 12 runs pass on the patched
+       RTL; coverage 98.7% of lines and 97.5% of branches; mutants 27 of 30, 20 of 20 in
        control logic; gate simulation 24 of 24 items; frozen 6 of 6
-     - run 014 (``79de20d``)
+     - runs 014 (``79de20d``) and 015 (clean checkout of ``ae57230``)
    * - Release 1.2, patched bench on release 1.1
      - fails: every run on the RTL, ``registers`` and ``reset_core`` on the
        final netlist (``make netlist-bench``)
@@ -201,12 +201,12 @@ Each figure names the commit it was run on.
    * - Release 1.2, proof of the ECO's final netlist against the patched
        RTL (``make eco-equiv``, also in CI)
      - EQUIVALENT, 6,018 of 6,018 compare points
-     - run 014
+     - runs 014 and 015
    * - Release 1.2, scan shift, reset X check and memory BIST on the ECO's
        final netlist (``make eco-simulations``)
      - 16 of 16 chains; 14 control outputs known; 24 of 24 macros, 5 of 5
        planted faults reported alone
-     - run 014
+     - runs 014 and 015
    * - Release 1.2, net search and route comparison of the ECO
        (``make eco-nets-case route-diff-case``)
      - each fails on its bad case

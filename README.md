@@ -11,13 +11,12 @@ SRAM macros.
 This is **release 1.2**: release 1.1's routed layout with a plate-sent
 status bit and its interrupt enable (bit 7 of `STATUS` and `IRQ_ENABLE`)
 added as a metal-only ECO from the spare cells, with no cell added, removed
-or moved. The ECO's sign-off configuration, `signoff/spello_eco.toml`,
-gives **SIGNOFF PASS** (32 checks) in run 014 on release 1.1's build of run
-012, with every own check of the ECO passing, and its release run on that
-build gives **SIGNOFF PASS** (33 checks, record 19 of 19). Release 1.2 is **not yet signed off** the way the project signs
-releases off: one `make signoff` from a clean checkout, which rebuilds
-release 1.1 and runs both configurations, has not been run. The hand-off
-views of both releases now come from sign-off's extraction. As in release
+or moved. In run 015, one `make signoff` from a clean
+checkout of `ae57230` rebuilt release 1.1 and the ECO and gave **SIGNOFF
+PASS** for both configurations (`signoff/spello.toml`, 31 checks;
+`signoff/spello_eco.toml`, 32 checks) with every own check passing, exit
+0, and the release run on that build is still running. The
+hand-off views of both releases come from sign-off's extraction. As in release
 1.1, two clock targets (register latency 2.62 ns against 2.2, register skew
 0.282 ns against 0.200) and the flow's rule of no global-route overflow (4
 edges) are missed and listed in `signoff/pending`; a metal-only change does
@@ -28,62 +27,67 @@ change is a patch in `eco/`.
 
 ## Targets and results
 
-Release 1.2's figures are from run 014: the ECO on a copy of run 012's
-build, `signoff run signoff/spello_eco.toml --record` on it
-(`runs/014_eco_release_1_2.rst`) and the own checks of the ECO. Figures
-that the ECO cannot change (placement, clock tree, floorplan) are run
-012's; the clock report's are from run 011, whose final database is byte
-for byte run 012's. Run records are in `runs/`.
+Release 1.2's figures are from run 015: `make signoff` from a clean
+checkout of `ae57230` and the release run on its build
+(`runs/015_release_1_2_signoff.rst`). Its builds of release 1.1 and of the
+ECO are byte for byte those of runs 012 and 014, so the ECO's own readings
+in run 014 (`runs/014_eco_release_1_2.rst`: spares taken, new paths, the
+failing new checks on release 1.1) hold for it. The clock report's figures
+are from run 011, whose final database is byte for byte run 012's. Run
+records are in `runs/`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Sign-off verdict, release 1.2 | SIGNOFF PASS for both configurations from one clean `make signoff`; the release run passes on the ECO's build | ECO configuration SIGNOFF PASS (32 checks) on run 012's build, release run SIGNOFF PASS (33 checks, record 19 of 19); release 1.1's configuration SIGNOFF PASS (31 checks) in run 012, not rerun since its shared sections moved to `signoff/spello.common.toml`; **clean `make signoff` not run** | run 014 |
-| Cells added, removed, moved, resized by the ECO | 0, 0, 0, 0 | 0, 0, 0, 0 (sign-off's frozen figures) | run 014 |
-| Frozen items | every kept item passes; `except` only for spares and ties taken | placement, base layers, clock tree, pins, pin order, outline: 6 of 6 pass, no `except` needed | run 014 |
-| Nets rerouted | only the change's nets and the few they displace, on Metal1 to Metal5 | 34: 12 new, 19 with changed pins (8 of them tie nets), 3 displaced; nets changed on Metal1 31, Metal2 33, Metal3 33, Metal4 22, Metal5 11, none above | run 014 |
-| Core clock, slow corner | 7.692 ns; setup at least +0.150 ns, func and mbist | sign-off setup slack +0.177 ns in func and mbist (release 1.1: +0.177) | run 014 |
-| Hold, fast corner | positive | +0.076 ns (release 1.1: +0.076) | run 014 |
-| Power (workload, typical) | at most 131.0 mW | 130.5 mW (+0.6 uW against release 1.1; clock 20.9, macros 40.6, leakage 0.12) | run 014 |
-| Spares left | at least 1.40% of the cell area, every flop within 200 um of a group with free cells | 1.45%, farthest flop 185.7 um; 12 of 1,665 taken, 216 free spare flops on `clk` | run 014 |
-| Equivalence | ECO's final netlist equal to the patched RTL | sign-off equiv and rtl pass; the equivalence checker (see `tools/`) proves it, 6,018 of 6,018 compare points | run 014 |
-| Gate-level simulation | every run of the patched bench; BIST of 24 macros and 5 planted faults; scan shift on 16 chains | 24 of 24 items (synthesized and final netlists); 24 of 24 macros, 5 of 5 faults alone; 16 of 16 chains | run 014 |
+| Sign-off verdict, release 1.2 | SIGNOFF PASS for both configurations from one clean `make signoff`; the release run passes on the ECO's build | release 1.1's configuration SIGNOFF PASS (31 checks), ECO configuration SIGNOFF PASS (32 checks), `make signoff` exit 0; release run no verdict yet (started on that build, still running) | run 015 |
+| Cells added, removed, moved, resized by the ECO | 0, 0, 0, 0 | 0, 0, 0, 0 (sign-off's frozen figures) | run 015 |
+| Frozen items | every kept item passes; `except` only for spares and ties taken | placement, base layers, clock tree, pins, pin order, outline: 6 of 6 pass, no `except` needed | run 015 |
+| Nets rerouted | only the change's nets and the few they displace, on Metal1 to Metal5 | 34: 12 new, 19 with changed pins (8 of them tie nets), 3 displaced; nets changed on Metal1 31, Metal2 33, Metal3 33, Metal4 22, Metal5 11, none above | run 015 |
+| Core clock, slow corner | 7.692 ns; setup at least +0.150 ns, func and mbist | sign-off setup slack +0.177 ns in func and mbist (release 1.1: +0.177) | run 015 |
+| Hold, fast corner | positive | +0.076 ns (release 1.1: +0.076) | run 015 |
+| Power (workload, typical) | at most 131.0 mW | 130.5 mW (+0.6 uW against release 1.1; clock 20.9, macros 40.6, leakage 0.12) | run 015 |
+| Spares left | at least 1.40% of the cell area, every flop within 200 um of a group with free cells | 1.45%, farthest flop 185.7 um; 12 of 1,665 taken, 216 free spare flops on `clk` | run 015 |
+| Equivalence | ECO's final netlist equal to the patched RTL | sign-off equiv and rtl pass; the equivalence checker (see `tools/`) proves it, 6,018 of 6,018 compare points (and release 1.1's final netlist against the RTL) | run 015 |
+| Gate-level simulation | every run of the patched bench; BIST of 24 macros and 5 planted faults; scan shift on 16 chains | 24 of 24 items (synthesized and final netlists); 24 of 24 macros, 5 of 5 faults alone; 16 of 16 chains | run 015 |
 | New checks on release 1.1 | fail | `registers` and `reset_core` fail on release 1.1's final netlist, all 12 runs on its RTL | run 014 |
-| Hand-off views | both releases' models from sign-off's extraction; read-in at three corners | release 1.1's rebuilt (run 013) and release 1.2's (`views/eco/`) pass at slow, typical and fast; model within 34.9, 20.7 and 14.6 ps of the block; sign-off rebuilt passes | runs 013, 014 |
-| Scan shift clock | 50 ns | sign-off setup slack +20.1 ns | run 014 |
+| Hand-off views | both releases' models from sign-off's extraction; read-in at three corners | release 1.1's (`views/`, since run 013) and release 1.2's (`views/eco/`) pass at slow, typical and fast; model within 34.9, 20.7 and 14.6 ps of the block; sign-off rebuilt passes for both | run 015 |
+| Scan shift clock | 50 ns | sign-off setup slack +20.1 ns | run 015 |
 | `clk` register skew (release 1.1) | at most 0.200 ns | **0.282 ns** by the clock report on the ECO's SPEF, 0.271 ns on sign-off's; listed in `signoff/pending` | run 011 |
 | `clk` register latency (release 1.1) | at most 2.2 ns | **2.621 ns** latest by the clock report on the ECO's SPEF, 2.692 ns on sign-off's; listed in `signoff/pending` | run 011 |
-| Clock network power (release 1.1) | at most 22.8 mW | 20.88 mW | run 014 |
-| Candidate cycles (workload) | at most 12,800 (specification, 12 lanes) | 12,154 | sign-off bench, run 014 |
-| Pixel stall cycles (workload) | 0 | 0 | sign-off bench, run 014 |
-| Outline | die at most 6,960,000 um2 (specification, at RTL freeze), about 1.6:1 | 6,956,317 um2 (3,327.84 x 2,090.34 um), 1.59:1 | run 014 |
+| Clock network power (release 1.1) | at most 22.8 mW | 20.88 mW | run 015 |
+| Candidate cycles (workload) | at most 12,800 (specification, 12 lanes) | 12,154 | sign-off bench, run 015 |
+| Pixel stall cycles (workload) | 0 | 0 | sign-off bench, run 015 |
+| Outline | die at most 6,960,000 um2 (specification, at RTL freeze), about 1.6:1 | 6,956,317 um2 (3,327.84 x 2,090.34 um), 1.59:1 | run 015 |
 | Utilization | 62% | 62.0% at the floorplan | run 012 |
-| Cells | planned about 87,000 at 12 lanes (an estimate; the requirements' 105,000 and 22 macros are at 10 lanes), ceiling 210,000 | 86,764 synthesized from the patched RTL (86,647 in release 1.1), 24 macros | run 014 |
+| Cells | planned about 87,000 at 12 lanes (an estimate; the requirements' 105,000 and 22 macros are at 10 lanes), ceiling 210,000 | 86,764 synthesized from the patched RTL (86,647 in release 1.1), 24 macros | run 015 |
 | Global route | no overflow | **4 edges** after the clock trees (Metal2 1, Metal4 3) in release 1.1's flow; listed in `signoff/pending` | run 012 |
-| Routing, antennas | no violation | 0 router violations, 0 unrouted nets, 0 antenna violations; sign-off routing and antenna pass | run 014 |
+| Routing, antennas | no violation | 0 router violations, 0 unrouted nets, 0 antenna violations; sign-off routing and antenna pass | run 015 |
 | Read-data registers | at their DOUT pins, within 30 um | 1,088, farthest 11.3 um | floorplan check, run 012 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | sign-off electrical passes (28 of 28) | run 014 |
-| Clock slew and port skew | sign-off limits | sign-off clocks passes (27 of 27); largest clock-pin slew 101.3 ps at typical (limit 150) | run 014 |
-| Decap | at least 60% of empty sites | 91.9% | run 014 |
-| Fill | density rules on every layer; redone only where routes changed | every layer in range (own check), sign-off DRC passes; 63 windows on Metal2 to Metal5 redrawn, TopMetal1 and TopMetal2 fill unchanged | run 014 |
-| NWell gap at the SRAMs | 1.8 um (NW.b1) | passes (own check); sign-off DRC no marker | run 014 |
-| Static IR drop | 1.6% at the workload's power | 0.65% (7.8 mV) | run 014 |
-| Supply current density | 70% of the DC limit at 1.25 times the workload's current | passes on every layer and via: Metal1 0.76 of the allowed density, Metal5 0.84, TopVia1 0.62, TopMetal1 0.52 (own check) | run 014 |
-| Coverage | 90% of lines and branches, patched RTL and bench | 98.7% of lines, 97.5% of branches | run 014 |
-| Mutants | 26 of 30, 14 of 20 in control, patched RTL and bench | 27 of 30, 20 of 20 in control | run 014 |
-| LVS | no waiver | pass (14 of 14 items) | run 014 |
-| DRC | no waiver | pass, 0 markers (590 rules and density; the kit's extra rules not run, the SRAMs black boxes) | run 014 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | sign-off electrical passes (28 of 28) | run 015 |
+| Clock slew and port skew | sign-off limits | sign-off clocks passes (27 of 27); largest clock-pin slew 101.3 ps at typical (limit 150) | run 015 |
+| Decap | at least 60% of empty sites | 91.9% | run 015 |
+| Fill | density rules on every layer; redone only where routes changed | every layer in range (own check), sign-off DRC passes; 63 windows on Metal2 to Metal5 redrawn, TopMetal1 and TopMetal2 fill unchanged | run 015 |
+| NWell gap at the SRAMs | 1.8 um (NW.b1) | passes (own check); sign-off DRC no marker | run 015 |
+| Static IR drop | 1.6% at the workload's power | 0.65% (7.8 mV) | run 015 |
+| Supply current density | 70% of the DC limit at 1.25 times the workload's current | passes on every layer and via: Metal1 0.76 of the allowed density, Metal5 0.84, TopVia1 0.62, TopMetal1 0.52 (own check) | run 015 |
+| Coverage | 90% of lines and branches, patched RTL and bench | 98.7% of lines, 97.5% of branches | run 015 |
+| Mutants | 26 of 30, 14 of 20 in control, patched RTL and bench | 27 of 30, 20 of 20 in control | run 015 |
+| LVS | no waiver | pass (14 of 14 items) | run 015 |
+| DRC | no waiver | pass, 0 markers (590 rules and density; the kit's extra rules not run, the SRAMs black boxes) | run 015 |
 
 ## Status
 
-Release 1.1 is signed off (run 012: SIGNOFF PASS and `make signoff` exit
-0; release run SIGNOFF PASS). Release 1.2's ECO configuration gives SIGNOFF
-PASS on release 1.1's build (run 014), and so does its release run there,
-but release 1.2 is not signed off until one `make signoff` from a clean
-checkout passes for both configurations and the release run passes on its
+Release 1.2's `make signoff` passes (run 015: one `make signoff` from a clean
+checkout of `ae57230`, SIGNOFF PASS for release 1.1's and the ECO's
+configurations, every own check passing, exit 0; release run on the ECO's
+build still running, so release 1.2 is not yet signed off). Release 1.1 stays signed off by run 012, and
+run 015 signed its configuration off again on a byte-for-byte equal
 build.
 
 Closed:
 
+- Release 1.2's `make signoff`: run 015, from a clean checkout, both
+  configurations, the own checks, simulations and proofs on both final
+  netlists.
 - Release 1.2's change: `STATUS.plate_sent` and its interrupt enable in the
   specification (`doc/interface.rst`), the RTL, bench and model patches in
   `eco/`, the metal-only ECO script on release 1.1's database with its net
@@ -93,8 +97,8 @@ Closed:
   patches to copies; `rtl/`, `tb/` and the cases are release 1.1's and
   locked.
 - Hand-off views from sign-off's extraction for both releases (run 013 for
-  release 1.1, run 014 for release 1.2).
-
+  release 1.1, run 014 for release 1.2), rebuilt equal to the committed
+  ones in run 015.
 - Specification, interface, design review table, integration notes, the
   bit-exact reference model and its cases.
 - Full-size RTL of every unit, 24 macros behind wrappers, `LANES` at 12.
@@ -134,15 +138,6 @@ Closed:
   `make signoff` run at 8 threads; the last CI before it, with the test
   first, took 2,329 s. Unshared it is expected near the aim of 30 minutes
   (an estimate).
-
-Open:
-
-- Release 1.2's sign-off as the project signs releases off: one `make
-  signoff` from a clean checkout (release 1.1's build and views, the ECO
-  and its views, the own checks and simulations on both final netlists,
-  and both whole sign-off runs, one after the other) has not been run; it
-  takes about four and a half hours (an estimate from the parts' times in
-  runs 012 and 014).
 
 Open (standing in `signoff/pending`):
 
@@ -204,7 +199,7 @@ because the layout repeats exactly only at the same count.
 |---|---|---|---|---|
 | 1.0 | `bfe9be9` (RTL `4f5d3cc`) | run 009: `make signoff` of a clean checkout, then `signoff run --release` on its build | SIGNOFF PASS (31 checks), exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | first signed-off release |
 | 1.1 | `6403e8a` (RTL `4f5d3cc`) | run 012: `make signoff` of a clean checkout, then `signoff run --release` on its build | SIGNOFF PASS (31 checks), exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | `clk` tree with a slew aim of 0.16 ns, routed timing extracted and read as sign-off does, views rebuilt |
-| 1.2 | `79de20d` (RTL `4f5d3cc` with `eco/rtl.patch`) | run 014: the ECO on run 012's build, `signoff run signoff/spello_eco.toml --record`, then `--release` on that build | ECO configuration SIGNOFF PASS (32 checks); release run SIGNOFF PASS (33 checks, record 19 of 19); **not signed off**: clean `make signoff` not run | plate-sent status bit and interrupt enable as a metal-only ECO; views of both releases from sign-off's extraction |
+| 1.2 | `ae57230` (RTL `4f5d3cc` with `eco/rtl.patch`) | run 015: `make signoff` of a clean checkout (both configurations), then `signoff run signoff/spello_eco.toml --release` on its build | release 1.1's configuration SIGNOFF PASS (31 checks), ECO configuration SIGNOFF PASS (32 checks), exit 0; release run no verdict yet (started on that build, still running) | plate-sent status bit and interrupt enable as a metal-only ECO; views of both releases from sign-off's extraction |
 
 Release 1.0 stays buildable from `bfe9be9` by the same recipe; its figures
 are run 009's (`runs/009_signoff_pass.rst`), and it was not rebuilt after
@@ -213,9 +208,33 @@ run 009. Release 1.1's design is rebuilt by the same recipe from
 scripts and settings are unchanged since: the CI rehearsal of `79de20d`
 gave a final DEF byte for byte run 012's. Its views are now extracted as
 sign-off does (run 013). Release 1.2 is rebuilt from a checkout of
-`79de20d` or later by the same recipe, which builds release 1.1 into `build/spello` and
-the ECO into `build/eco` (views in `build/views` and `build/eco_views`) and
-runs both configurations.
+`ae57230` or later by the same recipe, which builds release 1.1 into
+`build/spello` and the ECO into `build/eco` (views in `build/views` and
+`build/eco_views`) and runs both configurations; run 015 did so, and its
+builds of both releases are byte for byte those of runs 012 and 014.
+
+### Release 1.2
+
+Release 1.2 is the design at commit `ae57230`: release 1.1's RTL with
+`eco/rtl.patch`, applied as a metal-only ECO to release 1.1's routed
+database. The commits after it change only records, documents and CI. Its
+sign-off is run 015 (`runs/015_release_1_2_signoff.rst`):
+
+- `make signoff THREADS=8 FILL_JOBS=4 SIGNOFF_ARGS="-j 10 --record"` on a
+  clean checkout of `ae57230`: release 1.1's configuration SIGNOFF PASS
+  (31 checks), the ECO configuration SIGNOFF PASS (32 checks), every own
+  check, simulation and proof of both final netlists passed, exit 0, 213
+  minutes. The records that both runs wrote equal those committed in
+  `runs/signoff.csv`.
+- `signoff run signoff/spello_eco.toml --release -j 10` on the same build:
+  started on that build; its verdict is not yet recorded.
+
+Against release 1.1 it adds `STATUS.plate_sent` and `IRQ_ENABLE` bit 7
+from twelve spare cells with 34 nets changed on Metal1 to Metal5: no cell
+added, removed, moved or resized, and every frozen item unchanged. Met:
+setup +0.177 ns (at least +0.150), hold +0.076 ns, power 130.55 mW (at most
+131.0), spares 1.45% (at least 1.40) within 185.7 um of every flop (at most
+200). Release 1.1's open items stand as they were.
 
 ### Release 1.1
 
