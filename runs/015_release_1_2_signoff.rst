@@ -64,7 +64,18 @@ Sign-off
 
    make signoff: exit 0
 
-RELEASE_RUN
+The release run on the same build, with the record of the first run:
+
+.. code-block:: text
+
+   signoff run signoff/spello_eco.toml --release -j 10 (82 minutes):
+   PASS  frozen       6 of 6 items passed, 942 s
+   PASS  lvs          14 of 14 items passed, 3555 s
+   PASS  drc          3 of 3 items passed, 4879 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS spello_eco: 33 passed; not applicable: levels
 
 Figures
 -------

@@ -161,7 +161,7 @@ otherwise.
      - 014_eco_release_1_2.rst
    * - 015
      - ``ae57230`` (RTL ``4f5d3cc``; release 1.2 with ``eco/rtl.patch``)
-     - ``make signoff`` from a clean checkout: release 1.1 SIGNOFF PASS (31 checks), ECO configuration SIGNOFF PASS (32 checks), every own check of both passes, exit 0; release run on the ECO's build started, verdict not yet recorded; release 1.2
+     - ``make signoff`` from a clean checkout: release 1.1 SIGNOFF PASS (31 checks), ECO configuration SIGNOFF PASS (32 checks), every own check of both passes, exit 0; release run on the ECO's build SIGNOFF PASS (33 checks, record 19 of 19); release 1.2
      - sign-off +0.177 (both releases)
      - 0
      - sign-off +0.076

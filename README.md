@@ -11,11 +11,11 @@ SRAM macros.
 This is **release 1.2**: release 1.1's routed layout with a plate-sent
 status bit and its interrupt enable (bit 7 of `STATUS` and `IRQ_ENABLE`)
 added as a metal-only ECO from the spare cells, with no cell added, removed
-or moved. In run 015, one `make signoff` from a clean
+or moved. It is **signed off** by run 015: one `make signoff` from a clean
 checkout of `ae57230` rebuilt release 1.1 and the ECO and gave **SIGNOFF
 PASS** for both configurations (`signoff/spello.toml`, 31 checks;
 `signoff/spello_eco.toml`, 32 checks) with every own check passing, exit
-0, and the release run on that build is still running. The
+0, and the release run on that build gives SIGNOFF PASS (33 checks, record 19 of 19). The
 hand-off views of both releases come from sign-off's extraction. As in release
 1.1, two clock targets (register latency 2.62 ns against 2.2, register skew
 0.282 ns against 0.200) and the flow's rule of no global-route overflow (4
@@ -38,7 +38,7 @@ records are in `runs/`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Sign-off verdict, release 1.2 | SIGNOFF PASS for both configurations from one clean `make signoff`; the release run passes on the ECO's build | release 1.1's configuration SIGNOFF PASS (31 checks), ECO configuration SIGNOFF PASS (32 checks), `make signoff` exit 0; release run no verdict yet (started on that build, still running) | run 015 |
+| Sign-off verdict, release 1.2 | SIGNOFF PASS for both configurations from one clean `make signoff`; the release run passes on the ECO's build | release 1.1's configuration SIGNOFF PASS (31 checks), ECO configuration SIGNOFF PASS (32 checks), `make signoff` exit 0; release run SIGNOFF PASS (33 checks, record 19 of 19) | run 015 |
 | Cells added, removed, moved, resized by the ECO | 0, 0, 0, 0 | 0, 0, 0, 0 (sign-off's frozen figures) | run 015 |
 | Frozen items | every kept item passes; `except` only for spares and ties taken | placement, base layers, clock tree, pins, pin order, outline: 6 of 6 pass, no `except` needed | run 015 |
 | Nets rerouted | only the change's nets and the few they displace, on Metal1 to Metal5 | 34: 12 new, 19 with changed pins (8 of them tie nets), 3 displaced; nets changed on Metal1 31, Metal2 33, Metal3 33, Metal4 22, Metal5 11, none above | run 015 |
@@ -76,18 +76,18 @@ records are in `runs/`.
 
 ## Status
 
-Release 1.2's `make signoff` passes (run 015: one `make signoff` from a clean
+Release 1.2 is signed off (run 015: one `make signoff` from a clean
 checkout of `ae57230`, SIGNOFF PASS for release 1.1's and the ECO's
 configurations, every own check passing, exit 0; release run on the ECO's
-build still running, so release 1.2 is not yet signed off). Release 1.1 stays signed off by run 012, and
+build SIGNOFF PASS (33 checks, record 19 of 19)). Release 1.1 stays signed off by run 012, and
 run 015 signed its configuration off again on a byte-for-byte equal
 build.
 
 Closed:
 
-- Release 1.2's `make signoff`: run 015, from a clean checkout, both
+- Release 1.2's sign-off: run 015, from a clean checkout, both
   configurations, the own checks, simulations and proofs on both final
-  netlists.
+  netlists, and the release run.
 - Release 1.2's change: `STATUS.plate_sent` and its interrupt enable in the
   specification (`doc/interface.rst`), the RTL, bench and model patches in
   `eco/`, the metal-only ECO script on release 1.1's database with its net
@@ -199,7 +199,7 @@ because the layout repeats exactly only at the same count.
 |---|---|---|---|---|
 | 1.0 | `bfe9be9` (RTL `4f5d3cc`) | run 009: `make signoff` of a clean checkout, then `signoff run --release` on its build | SIGNOFF PASS (31 checks), exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | first signed-off release |
 | 1.1 | `6403e8a` (RTL `4f5d3cc`) | run 012: `make signoff` of a clean checkout, then `signoff run --release` on its build | SIGNOFF PASS (31 checks), exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | `clk` tree with a slew aim of 0.16 ns, routed timing extracted and read as sign-off does, views rebuilt |
-| 1.2 | `ae57230` (RTL `4f5d3cc` with `eco/rtl.patch`) | run 015: `make signoff` of a clean checkout (both configurations), then `signoff run signoff/spello_eco.toml --release` on its build | release 1.1's configuration SIGNOFF PASS (31 checks), ECO configuration SIGNOFF PASS (32 checks), exit 0; release run no verdict yet (started on that build, still running) | plate-sent status bit and interrupt enable as a metal-only ECO; views of both releases from sign-off's extraction |
+| 1.2 | `ae57230` (RTL `4f5d3cc` with `eco/rtl.patch`) | run 015: `make signoff` of a clean checkout (both configurations), then `signoff run signoff/spello_eco.toml --release` on its build | release 1.1's configuration SIGNOFF PASS (31 checks), ECO configuration SIGNOFF PASS (32 checks), exit 0; release run SIGNOFF PASS (33 checks, record 19 of 19) | plate-sent status bit and interrupt enable as a metal-only ECO; views of both releases from sign-off's extraction |
 
 Release 1.0 stays buildable from `bfe9be9` by the same recipe; its figures
 are run 009's (`runs/009_signoff_pass.rst`), and it was not rebuilt after
@@ -227,7 +227,8 @@ sign-off is run 015 (`runs/015_release_1_2_signoff.rst`):
   minutes. The records that both runs wrote equal those committed in
   `runs/signoff.csv`.
 - `signoff run signoff/spello_eco.toml --release -j 10` on the same build:
-  started on that build; its verdict is not yet recorded.
+  SIGNOFF PASS, 33 checks passed (the
+  record's 19 items among them), release mode, exit 0, 82 minutes.
 
 Against release 1.1 it adds `STATUS.plate_sent` and `IRQ_ENABLE` bit 7
 from twelve spare cells with 34 nets changed on Metal1 to Metal5: no cell
