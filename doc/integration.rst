@@ -18,7 +18,7 @@ Clocks and resets
   ``CTRL.enable`` and waits for ``STATUS.idle`` first.
 - The requester on the register port must be reset with ``reg_rst_n`` and
   hold ``reg_req`` low until its release.
-- Minimum reset lengths: ``rst_n`` and ``reg_rst_n`` 100 ns, ``trst_n``
+- Minimum reset lengths: ``reg_rst_n`` 100 ns, ``rst_n`` and ``trst_n``
   200 ns.
 
 Test
@@ -29,6 +29,9 @@ Test
   ``tdr_update`` from its controller states (Capture-DR, Shift-DR and
   Update-DR while the instruction is selected); it retimes ``tdr_tdo``. The
   register's bit map is in :doc:`interface` (Test data register).
+  ``trst_n`` comes from the TAP's TRST* or its Test-Logic-Reset state. The
+  register ignores the first two ``tck`` edges after the release of
+  ``trst_n``.
 - Memory BIST: with ``CTRL.enable`` low and the frame path idle, shift in
   an update word with bit 0 low and then one with bit 0 high; the 0 to 1
   change starts a run of all 24 macros (10,273 ``clk`` cycles). Then

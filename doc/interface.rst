@@ -212,8 +212,10 @@ A frame is a sequence of pixel pairs in raster order, with ``pix_sof`` on the
 first pair, ``pix_eol`` on the last pair of each line, and ``pix_eof`` together
 with ``pix_eol`` on the last pair of the frame. The frame's width ``W`` and
 height ``H`` come from ``FRAME_SIZE``, latched at ``pix_sof``, and the input
-must match them. A frame must leave at least 64 cycles between the last pair of
-a line and the first pair of the next, and one line time between frames.
+must match them. A frame must leave at least 64 idle cycles between the last
+pair of a line and the first pair of the next, and at least ``W/2 + 64`` idle
+cycles (``W`` of the frame that ended) between the last pair of a frame and
+the next ``pix_sof``.
 
 ``pix_ready`` is low in reset, outside a frame while ``CTRL.enable`` is low
 or memory BIST runs, and when the labeler's end-of-row work does not fit the
@@ -281,10 +283,11 @@ Register port
 -------------
 
 An access is a four-phase handshake on ``reg_clk``. The requester sets
-``reg_we``, ``reg_addr`` and ``reg_wdata`` and then raises ``reg_req``, and
-holds all of them until ``reg_ack`` rises. ``reg_rdata`` is valid while
-``reg_ack`` is high. The requester then lowers ``reg_req``, and the block
-lowers ``reg_ack``. A new request may start once ``reg_ack`` is low.
+``reg_we``, ``reg_addr`` and ``reg_wdata``, raises ``reg_req``, and holds all
+of them until ``reg_ack`` rises. They may change in the same ``reg_clk`` cycle
+as ``reg_req`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The
+requester then lowers ``reg_req``, and the block lowers ``reg_ack``. A new
+request may start once ``reg_ack`` is low.
 
 The registers are in the ``clk`` domain. The request level crosses into
 ``clk`` through a synchronizer, and the access is performed there once; the
@@ -459,9 +462,10 @@ A start crosses into ``clk`` as a level four-phase handshake, reset by both
 ``trst_n`` and ``rst_n`` as the register port is. It is refused, and
 ``refused`` set, unless ``CTRL.enable`` is low, no frame is in the frame path
 (from its ``pix_sof`` until its last box is out) and the candidate path is
-idle.
-A run in progress completes through a ``trst_n`` reset. ``done``, ``refused``
-and ``pass`` are cleared by a new start.
+idle. The conditions are checked when the start reaches ``clk``, two ``tck``
+and about three ``clk`` cycles after the update.
+A run in progress completes through a ``trst_n`` reset. The result is kept
+through ``trst_n``, and a new start or ``rst_n`` clears it.
 
 Memory BIST runs March C- with a solid and a checkerboard background on all 24
 macros at once, and takes 10,273 ``clk`` cycles. After it the

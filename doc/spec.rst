@@ -232,10 +232,10 @@ Line-gap work and its cost. After row ``y`` the walk reads three merges per
 BOX1 read and writes one table entry a cycle, and the release of the
 completed roots and of row ``y-1``'s merged labels is two link writes. The
 next row's first pixel can be taken ``mk(y) + 17`` cycles after the row's
-last pixel is decided, against the gap of at least 64; with the 16-entry map
-queue, rows of up to about 60 merges need no stall. A row with more holds
-``pix_ready`` low until the work is done. Each further chain level inside a
-row costs two cycles. The workload must show no stall
+last pixel is decided, against the gap of at least 64 idle cycles; with the
+16-entry map queue, rows of up to about 60 merges need no stall. A row with
+more holds ``pix_ready`` low until the work is done. Each further chain level
+inside a row costs two cycles. The workload must show no stall
 (``FIGURE pixel_stall_cycles``).
 
 The reference model labels the map in the same single pass with the same
@@ -263,10 +263,11 @@ Frame end. Once the last component of frame N is complete, the list is handed
 to the candidate path, even when it is empty, with frame N's base address, stride, ``W``, ``H`` and
 frame number. If the candidate path is still working on frame N-1's list, the
 candidate whose fetch has completed is finished and sent; a candidate still
-fetching is stopped once its outstanding beats are accepted. Every candidate
-of frame N-1 that is not sent is counted in ``ABANDONED_COUNT`` and sets
-``STATUS.abandoned``, and frame N's list is taken. A frame buffer is thus read
-only during the frame that follows it.
+fetching is stopped once its outstanding beats are accepted. A candidate
+that has had an error response counts as fetching until its owed beats are
+accepted. Every candidate of frame N-1 that is not sent is counted in
+``ABANDONED_COUNT`` and sets ``STATUS.abandoned``, and frame N's list is
+taken. A frame buffer is thus read only during the frame that follows it.
 
 Candidate path
 --------------
@@ -287,10 +288,11 @@ inclusive. The window is then moved, not cut, into the frame: a negative
 ``wx0`` becomes 0 and ``wx0 + ww > W`` becomes ``wx0 = W - ww``, and likewise
 in y. Window row ``j`` starts at byte address
 ``FRAME_BASE + (wy0 + j) * LINE_STRIDE + wx0`` of the copies handed over with
-the list, and is read with one INCR burst of ``ww / 8`` beats, split in two
-where it would cross a 4 KB boundary. Rows are requested in order with up to
-four bursts outstanding. After the first error response no further burst is
-requested, and the beats still owed are taken and dropped.
+the list, taken modulo 2^32, and is read with one INCR burst of ``ww / 8``
+beats, split in two where it would cross a 4 KB boundary. Rows are requested
+in order with up to four bursts outstanding. No burst is requested later than
+two cycles after the first error beat is accepted, and the beats still owed
+are taken and dropped.
 
 The window banks hold 4 x 2 pixel tiles, a tile a word. Window pixel
 ``(wx, wy)`` is in tile column ``wx / 4`` and tile row ``wy / 2``, in bank
@@ -378,8 +380,9 @@ source point in window coordinates held with 16 fractional bits. With
    X(u, v) = X00 + v * DXV + u * DXU        Y(u, v) = Y00 + v * DYV + u * DYU
 
 ``X`` is clamped to ``0 .. (ww-1) * 65536 - 1`` and ``Y`` to
-``0 .. (wh-1) * 65536 - 1``. Then ``xs = X >> 16``, ``fx = (X >> 12) mod 16``,
-likewise ``ys`` and ``fy``, and::
+``0 .. (wh-1) * 65536 - 1``. With ``wh = 1`` the plate's pixels are
+undefined, but the header is exact. Then ``xs = X >> 16``,
+``fx = (X >> 12) mod 16``, likewise ``ys`` and ``fy``, and::
 
    top = q(xs, ys) * (16 - fx)   + q(xs+1, ys) * fx
    bot = q(xs, ys+1) * (16 - fx) + q(xs+1, ys+1) * fx
@@ -469,7 +472,7 @@ release alike, and acts there as a synchronous clear.
      - the core, the ``clk`` ends of both crossings, and (through their
        synchronizers) the ``reg_clk`` end of the register crossing and the
        ``tck`` end of the BIST start
-     - 100 ns: 3 cycles of ``reg_clk`` for its synchronizer, with margin
+     - 200 ns: 3 cycles of ``tck`` and the ``clk`` release, with margin
    * - ``reg_rst_n``
      - the ``reg_clk`` end of the register crossing, and its ``clk`` end
        through the ``clk`` synchronizer
