@@ -465,7 +465,9 @@ A start crosses into ``clk`` as a level four-phase handshake, reset by both
 idle. The conditions are checked when the start reaches ``clk``, two ``tck``
 and about three ``clk`` cycles after the update.
 A run in progress completes through a ``trst_n`` reset. The result is kept
-through ``trst_n``, and a new start or ``rst_n`` clears it.
+through ``trst_n``, and a new start or ``rst_n`` clears it. From the update
+that starts a run, ``done``, ``refused``, ``pass`` and the fail bits read 0
+until the outcome of that start.
 
 Memory BIST runs March C- with a solid and a checkerboard background on all 24
 macros at once, and takes 10,273 ``clk`` cycles. After it the

@@ -526,9 +526,33 @@ a failing test, and is listed here with that reason and its commit.
    * - 1.2
      - ``STATUS.plate_sent`` (bit 7, W1C) and its interrupt enable
        (``IRQ_ENABLE`` bit 7) in the register file
-     - a feature asked for after release 1.1, made as a metal-only change
-       of release 1.1's layout
+     - a feature asked for after release 1.1
      - ``eco/rtl.patch`` (``76b80b1``), applied by ``make`` to a copy;
-       the two bits are spare flops on the ungated clock, so the enable
-       bit loads through its own condition rather than the configuration
-       clock gate
+       the enable bit loads through its own condition rather than the
+       configuration clock gate
+   * - 1.3
+     - ``edge_unit`` takes a ``pix_sof`` pair by the state in which
+       ``pix_ready`` was decided (``start_open``, ``in_start_open``), and
+       ``frame_entering`` keeps the frame path busy from the handshake
+       until the frame is counted
+     - a failing test: a ``pix_sof`` pair accepted as ``CTRL.enable`` fell
+       started no frame and stalled the input mid-frame, and a BIST start
+       in the next two cycles was accepted beside the entering frame
+     - ``eco/rtl.patch`` (``8d9eddb``): ``edge_unit``, ``spello``
+   * - 1.3
+     - ``fetch_unit`` stops issuing at the port handshake of an error beat
+       (``error_accepted``), and the address slice drops a burst still in
+       its skid register (``flush``, ``dropped``)
+     - a failing test: bursts were requested up to nine cycles after the
+       error beat was accepted, while a good beat waited ahead of it in the
+       read-data slice
+     - ``eco/rtl.patch`` (``8d9eddb``): ``fetch_unit``,
+       ``axi_skid_buffer``
+   * - 1.3
+     - ``test_register`` reads ``done``, ``refused``, ``pass`` and the fail
+       bits as 0 from the update that starts a run until one ``tck`` after
+       its request falls, and takes ``pass`` and the fail bits only with
+       the synchronized ``done``
+     - a failing test: captures up to four ``tck`` after the update showed
+       the last run's result, or ``done`` without ``pass``
+     - ``eco/rtl.patch`` (``8d9eddb``): ``test_register``
