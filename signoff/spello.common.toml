@@ -73,9 +73,9 @@ from = ["u_reg_port.field_write", "u_reg_port.field_address", "u_reg_port.field_
 reason = "request fields and read data, held stable by their side until the synchronized request or acknowledge level has been seen"
 
 [[crossing]]
-scheme = "static"
+scheme = "qualified"
 from = ["u_mbist.pass", "u_mbist.fail_register"]
-reason = "BIST results change only during a run and are stable before the done level rises; software reads the capture word after done, which crosses through its synchronizer"
+reason = "BIST results, which change in clk only in the cycle in which done changes; the capture word takes them only while the synchronized done is high and no start is in flight, at least one tck after they settled"
 
 [[crossing]]
 scheme = "other"
