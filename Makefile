@@ -8,13 +8,21 @@ VIEWS ?= $(dir $(BUILD))views
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-RTL_FILES ?= rtl/spello_pkg.sv $(filter-out rtl/spello_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# SOURCES
+# rtl/, tb/ and the model are kept as frozen at RTL freeze. Every later
+# change is a patch in eco/, applied to copies in the build folder, and the
+# flow, the proofs and the benches read the copies.
+PATCHES := $(sort $(wildcard eco/*.patch))
+SOURCES ?= build/eco/src
+FROZEN_RTL := rtl/spello_pkg.sv $(filter-out rtl/spello_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PATCHED_RTL := $(patsubst rtl/%,$(SOURCES)/rtl/%,$(FROZEN_RTL))
+RTL_FILES ?= $(PATCHED_RTL)
 SDC_FILE ?= constraints/func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 SDC_HELPER_DIR ?= /opt/signoff
 
-.PHONY: all synth floorplan pdn scan place timing groute check picture ci-flow ci-eco FORCE
-.PHONY: cts cts-timing spares grt decap route route-timing eco final gds views check-layout eco-views
+.PHONY: all synth floorplan pdn scan place timing groute check picture ci-flow FORCE
+.PHONY: cts cts-timing spares grt decap route route-timing eco final gds views check-layout
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -51,6 +59,12 @@ clock-report: $(CLOCK_REPORT_INPUT)
 	  $(PNR) $(PNR_FLAGS) -log $(basename $(CLOCK_REPORT)).log scripts/clock_report.tcl > /dev/null \
 	  || { grep -E '^Error' $(basename $(CLOCK_REPORT)).log; exit 1; }
 	cat $(CLOCK_REPORT)
+
+$(SOURCES)/design.json: design.json $(PATCHES) $(FROZEN_RTL) $(wildcard tb/*) $(wildcard model/*.py) \
+  scripts/eco_sources.py
+	python3 scripts/eco_sources.py --design design.json --patches $(PATCHES) --out $(SOURCES)
+
+$(PATCHED_RTL): $(SOURCES)/design.json ;
 
 # STAGE INPUTS
 # A stage reruns only when the content of its inputs changes: each
@@ -100,37 +114,6 @@ $(BUILD)/6_final.inputs: $(BUILD)/6_eco.odb flow/final.tcl flow/settings.tcl FOR
 $(VIEWS)/views.inputs: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(SDC_FILES) flow/views.tcl flow/settings.tcl FORCE
 	$(checksum)
 
-# METAL-ONLY ECO
-# Release 1.2 is release 1.1's routed database with the plate-sent status
-# bit built from spare cells and new wires. Its RTL and testbench changes
-# are the patches in eco/, applied to copies in the build folder, so that
-# rtl/ and tb/ keep rebuilding release 1.1.
-ECO_BUILD ?= $(dir $(BUILD))eco
-ECO_SOURCES = $(ECO_BUILD)/src
-ECO_SYNTH = $(ECO_BUILD)/synth
-ECO_VIEWS ?= $(dir $(BUILD))eco_views
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL_FILES))
-SLOW_LIB := $(shell echo 'source flow/settings.tcl; puts $$slow_lib' | env FLOW_DIR=flow tclsh)
-
-$(ECO_SOURCES)/design.json: design.json $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*) $(wildcard model/*.py) \
-  scripts/eco_sources.py
-	python3 scripts/eco_sources.py --design design.json --patches $(ECO_PATCHES) --out $(ECO_SOURCES)
-
-# The nets of the change, found by their function in release 1.1's netlist
-$(ECO_BUILD)/7_eco_nets.tcl: $(BUILD)/6_final.odb scripts/eco_nets.py
-	@mkdir -p $(@D)
-	python3 scripts/eco_nets.py --netlist $(BUILD)/6_final.v --liberty $(SLOW_LIB) --out $@.tmp
-	mv $@.tmp $@
-
-$(ECO_BUILD)/7_eco.inputs: $(BUILD)/6_final.odb $(ECO_BUILD)/7_eco_nets.tcl $(SDC_FILES) flow/plate_sent_eco.tcl \
-  flow/settings.tcl FORCE
-	$(checksum)
-$(ECO_BUILD)/7_final.inputs: $(ECO_BUILD)/7_eco.odb flow/final.tcl flow/settings.tcl FORCE
-	$(checksum)
-$(ECO_VIEWS)/views.inputs: $(ECO_BUILD)/7_final.odb $(ECO_BUILD)/7_final.gds $(SDC_FILES) flow/views.tcl flow/settings.tcl FORCE
-	$(checksum)
-
 include tools/tools.mk
 
 # GDS
@@ -155,18 +138,6 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream_gds.py flow/fill_gds.py
 	mv $(BUILD)/6_filled.gds $@
 	rm -f $(BUILD)/6_merged.gds
 
-# The ECO's layout is streamed the same way. Its fill is release 1.1's
-# except around the changed routes, where it is drawn again.
-$(ECO_BUILD)/7_final.gds: $(ECO_BUILD)/7_final.odb $(BUILD)/6_final.gds flow/stream_gds.py flow/fill_gds.py flow/refill_gds.py
-	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(ECO_BUILD)/7_final.def --lef $(TECH_LEF) $(CELL_LEFS) \
-	  --gds $(CELL_GDS) --map $(LAYER_MAP) --out $(ECO_BUILD)/7_merged.gds > $(ECO_BUILD)/7_gds.log 2>&1 \
-	  || { grep -v 'No mapping for purpose' $(ECO_BUILD)/7_gds.log; exit 1; }
-	$(KLAYOUT_PYTHON) flow/refill_gds.py --gds $(ECO_BUILD)/7_merged.gds --released $(BUILD)/6_final.gds \
-	  --out $(ECO_BUILD)/7_filled.gds --jobs $(FILL_JOBS) --straps $(BUILD)/power_sources.toml \
-	  --report $(ECO_BUILD)/7_refill.rpt
-	mv $(ECO_BUILD)/7_filled.gds $@
-	rm -f $(ECO_BUILD)/7_merged.gds
-
 # LAYOUT CHECKS
 # Spare groups and decap on the final DEF, and the layer densities of the
 # filled GDS.
@@ -183,19 +154,8 @@ check-layout: $(BUILD)/6_final.gds
 	$(CHECK_WELL_GAP) --def $(BUILD)/6_final.def
 	$(KLAYOUT_PYTHON) scripts/check_density.py --gds $(BUILD)/6_final.gds --jobs $(FILL_JOBS)
 
-# After the ECO the free spares are measured again.
-.PHONY: eco-check-layout
-eco-check-layout: $(ECO_BUILD)/7_final.gds
-	$(CHECK_SPARES) --free-only --def $(ECO_BUILD)/7_final.def
-	$(CHECK_DECAP) --def $(ECO_BUILD)/7_final.def
-	$(CHECK_WELL_GAP) --def $(ECO_BUILD)/7_final.def
-	$(KLAYOUT_PYTHON) scripts/check_density.py --gds $(ECO_BUILD)/7_final.gds --jobs $(FILL_JOBS)
-	python3 scripts/check_route.py --report $(ECO_BUILD)/7_final.rpt --drc $(ECO_BUILD)/7_final_drc.rpt \
-	  --timing $(ECO_BUILD)/7_eco.rpt --pending signoff/pending
-
 # HAND-OFF VIEWS
 views: $(VIEWS)/views.done
-eco-views: $(ECO_VIEWS)/views.done
 
 # INTEGRATOR READ-IN
 # The views as the chip integrator reads them, in one OpenROAD session at a
@@ -301,76 +261,33 @@ ci-flow: $(BUILD)/4_place_timing.rpt $(BUILD)/5_groute.odb $(BUILD)/5_cts_timing
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/6_final.v
 	@echo "ci-flow: $$(( $$(date +%s) - $(CI_START) )) s"
 
-# The ECO on the routed database of the flow above: its routes and reports,
-# the free spares, the proof of its final netlist against the patched RTL,
-# and, at the same time, the ECO configuration's lock, design and patched
-# bench.
-ci-eco: $(ECO_SOURCES)/design.json $(ECO_BUILD)/7_final.odb
-	python3 scripts/route_diff.py --start $(BUILD)/6_final.def --final $(ECO_BUILD)/7_final.def \
-	  --report $(ECO_BUILD)/7_route_diff.txt > /dev/null
-	tail -n 1 $(ECO_BUILD)/7_route_diff.txt
-	python3 scripts/check_route.py --report $(ECO_BUILD)/7_final.rpt --drc $(ECO_BUILD)/7_final_drc.rpt \
-	  --timing $(ECO_BUILD)/7_eco.rpt --pending signoff/pending
-	$(CHECK_SPARES) --free-only --def $(ECO_BUILD)/7_final.def
-	@mkdir -p $(dir $(BUILD))signoff
-	status=0; \
-	  signoff run signoff/spello_eco.toml --only lock,design,bench --out $(dir $(BUILD))signoff/eco_test \
-	    > $(dir $(BUILD))signoff/eco_test.log 2>&1 & bench=$$!; \
-	  $(MAKE) eco-equiv || status=1; \
-	  wait $$bench || status=1; cat $(dir $(BUILD))signoff/eco_test.log; exit $$status
-	@echo "ci-eco: $$(( $$(date +%s) - $(CI_START) )) s"
-
 # WHOLE SIGN-OFF
 # Every stage from the committed files to the filled GDS and the hand-off
-# views of release 1.1 and of the ECO, the own checks and simulations, the
-# proofs of both final netlists, the scan shift, reset check and memory BIST
-# on both with their planted faults, the integrator's read-in of both sets
-# of views, and then the whole sign-off run of each configuration, whose
-# supply currents the current-density check reads. The two sign-off runs go
-# one after the other, because each takes about 31 GB at its peak on this
-# 47 GB machine; SIGNOFF_SIDE_BY_SIDE=1 runs them together where memory
-# allows. Every part runs even when an earlier one fails, and the target
-# fails if any did. It runs outside CI.
+# views, the own checks and simulations, the proof of the final netlist, the
+# scan shift, reset check and memory BIST on it with the planted faults, the
+# integrator's read-in of the views, and then the whole sign-off run, whose
+# supply currents the current-density check reads. Every part runs even when
+# an earlier one fails, and the target fails if any did. It runs outside CI.
 SIGNOFF_OUT ?= $(dir $(BUILD))signoff/whole
-ECO_SIGNOFF_OUT ?= $(dir $(BUILD))signoff/eco_whole
 SIGNOFF_ARGS ?=
-SIGNOFF_SIDE_BY_SIDE ?= 0
-.PHONY: signoff eco-integrator
-signoff: $(BUILD)/6_final.gds views $(ECO_BUILD)/7_final.gds eco-views
+.PHONY: signoff
+signoff: $(BUILD)/6_final.gds views
 	status=0; \
 	  $(MAKE) -k check check-layout simulations || status=1; \
 	  $(MAKE) equiv EQUIV_NETLIST=$(BUILD)/6_final.v || status=1; \
 	  $(MAKE) -k scan-sim xsim-netlist PLACED_NETLIST=$(BUILD)/6_final.v || status=1; \
 	  $(MAKE) -k bist-sim bist-faults || status=1; \
 	  $(MAKE) -k integrator integrator-damaged-case || status=1; \
-	  python3 scripts/route_diff.py --start $(BUILD)/6_final.def --final $(ECO_BUILD)/7_final.def \
-	    --report $(ECO_BUILD)/7_route_diff.txt > /dev/null || status=1; tail -n 1 $(ECO_BUILD)/7_route_diff.txt; \
-	  $(MAKE) -k eco-check-layout eco-simulations || status=1; \
-	  $(MAKE) eco-equiv || status=1; \
-	  $(MAKE) eco-integrator || status=1; \
 	  mkdir -p $(dir $(SIGNOFF_OUT)); \
-	  if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
-	    signoff run signoff/spello.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & release=$$!; \
-	    signoff run signoff/spello_eco.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	    wait $$release || status=1; cat $(SIGNOFF_OUT).log; \
-	  else \
-	    signoff run signoff/spello.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	    signoff run signoff/spello_eco.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	  fi; \
+	  signoff run signoff/spello.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	  $(CHECK_CURRENT) --def $(BUILD)/6_final.def --currents $(SIGNOFF_OUT)/ir || status=1; \
-	  $(CHECK_CURRENT) --def $(ECO_BUILD)/7_final.def --currents $(ECO_SIGNOFF_OUT)/ir || status=1; \
 	  echo "make signoff: exit $$status"; exit $$status
-
-# The ECO's views, read in as release 1.1's are
-eco-integrator:
-	$(MAKE) --no-print-directory integrator INTEGRATOR_VIEWS=$(ECO_VIEWS) INTEGRATOR_DEF=$(ECO_BUILD)/7_final.def \
-	  INTEGRATOR_WORK=$(dir $(BUILD))eco_integrator
 
 # TESTS
 # The README's test command: the design description, the model's own checks
-# (release 1.1's and the ECO's patched copy) and its committed cases, the
-# unit benches, and the sign-off checks of the design and the top-level
-# bench.
+# (the frozen and the patched copy) and its committed cases, the unit
+# benches of the frozen units, and the sign-off checks of the patched design
+# and top-level bench.
 UNIT_BENCHES := \
   tests/unit/infra/sram_tb.f:sram_tb \
   tests/unit/infra/reg_port_tb.f:reg_port_tb \
@@ -385,12 +302,11 @@ UNIT_BENCHES := \
 
 SIGNOFF_TEST_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test unit-tests current-check-case route-check-case well-gap-case eco-nets-case route-diff-case
-test: unit-tests current-check-case route-check-case well-gap-case eco-nets-case route-diff-case \
-  $(ECO_SOURCES)/design.json
+.PHONY: test unit-tests current-check-case route-check-case well-gap-case
+test: unit-tests current-check-case route-check-case well-gap-case $(SOURCES)/design.json
 	python3 scripts/design_json.py --check
 	python3 model/test_model.py
-	cd $(ECO_SOURCES) && python3 model/test_model.py
+	cd $(SOURCES) && python3 model/test_model.py
 	python3 model/make_cases.py --check
 	signoff run signoff/spello.toml --only $(SIGNOFF_TEST_CHECKS) --out $(dir $(BUILD))signoff/test
 
@@ -426,29 +342,6 @@ route-check-case:
 	  if [ $$status -ne 1 ] || [ "$$(echo "$$out" | tail -n 1)" != "route: FAIL, negative slack that signoff/pending does not list" ]; then \
 	    echo "route-check-case: the check did not fail on its bad case as it should"; exit 1; fi
 	@echo "route-check-case: the check fails on its bad case"
-
-# The ECO's net search must fail on its bad case, a netlist that decodes
-# address 0x03 in place of 0x01, and name the two roles that it misses.
-ECO_NETS_CASE := tests/cases/eco_nets
-eco-nets-case:
-	@out=$$(python3 scripts/eco_nets.py --netlist $(ECO_NETS_CASE)/case.v --liberty $(SLOW_LIB) \
-	  --out $${TMPDIR:-/tmp}/eco_nets_case.tcl 2>&1); status=$$?; echo "$$out"; \
-	  if [ $$status -ne 1 ] || [ "$$(echo "$$out" | grep -c ': no net of the netlist has the function$$')" -ne 2 ] \
-	    || ! echo "$$out" | grep -q '^eco nets: status_select: no net' \
-	    || ! echo "$$out" | grep -q '^eco nets: enable_select = select_2 '; then \
-	    echo "eco-nets-case: the net search did not fail on its bad case as it should"; exit 1; fi
-	@echo "eco-nets-case: the net search fails on its bad case"
-
-# The route comparison must fail on its bad case, a net that moved onto
-# TopMetal1.
-ROUTE_DIFF_CASE := tests/cases/route_diff
-route-diff-case:
-	@out=$$(python3 scripts/route_diff.py --start $(ROUTE_DIFF_CASE)/start.def --final $(ROUTE_DIFF_CASE)/final.def); \
-	  status=$$?; echo "$$out"; \
-	  if [ $$status -ne 1 ] || ! echo "$$out" | grep -qx 'route diff: FAIL, routes changed on TopMetal1' \
-	    || ! echo "$$out" | grep -q '^route diff: 1 new nets, 1 with changed pins, 1 rerouted'; then \
-	    echo "route-diff-case: the route comparison did not fail on its bad case as it should"; exit 1; fi
-	@echo "route-diff-case: the route comparison fails on its bad case"
 
 # OWN SIMULATIONS
 # Scan shift and reset checks on the placed netlist and the RTL (tools/tools.mk).

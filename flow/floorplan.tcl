@@ -140,6 +140,17 @@ if {$core_width < $north_need} {
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+
+# A released core is kept, so that the outline and the pins stay where the
+# chip's floorplan has them, while the cells fit it within a point of the
+# planned utilization.
+if {[llength $held_core] == 2} {
+  lassign $held_core core_width core_height
+  set held_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+  if {$held_utilization > $utilization + 0.01} {
+    error [format "floorplan: the cells fill the held core to %.3f" $held_utilization]
+  }
+}
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -132,6 +132,7 @@ set site CoreSite
 set utilization 0.62                    ;# cell area after scan plus macros, over the core
 set aspect_ratio 1.6                    ;# core width over height
 set die_limit_um2 6.96e6                ;# the specification's outline at RTL freeze
+set held_core {3307.68 2067.66}         ;# release 1.1's core, kept for the chip's floorplan
 set core_margin 10.0
 set pin_halo 40.0                       ;# in front of a macro's pin edge
 set read_strip_rows 4                   ;# fence for the read-data registers inside the halo

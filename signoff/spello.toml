@@ -1,5 +1,5 @@
 include = ["signoff/spello.limits.toml", "signoff/power_sources.toml", "signoff/spello.common.toml"]
-design = "design.json"
+design = "build/eco/src/design.json"
 patience = 4
 
 # The layout to judge and its build folder; -D layout=4_place judges the
