@@ -122,7 +122,7 @@ scan-sim: $(PLACED_NETLIST) $(SCAN_CHAIN_LIST)
 # Four-state run of the RTL, and of a netlist, from reset with idle inputs.
 # Every control output must be 0 or 1 after the release.
 XSIM_LOGS := $(dir $(BUILD))xsim
-xsim:
+xsim: $(SOURCES)/design.json
 	@mkdir -p $(XSIM_LOGS)
 	$(SIM) sim -f tools/kit_models.f $(RTL_FILES) tests/xsim/xsim_tb.sv --top xsim_tb $(SIM_THREADS) \
 	  --seed 1 > $(XSIM_LOGS)/rtl.log 2>&1 || { tail -30 $(XSIM_LOGS)/rtl.log; exit 1; }
@@ -144,11 +144,11 @@ xsim-netlist: $(PLACED_NETLIST)
 # prerequisite, because a copy of the build without the databases must not
 # try to rebuild it.
 FINAL_NETLIST ?= $(BUILD)/6_final.v
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("tb/bench.json"))["files"]))')
+BENCH_FILES = $(patsubst tb/%,$(SOURCES)/tb/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("tb/bench.json"))["files"]))'))
 BIST_PERIOD_NS := 7.692
 BIST_MACROS := 24
 BIST_LOG ?= $(BUILD)/bist/bist_sim.log
-bist-sim:
+bist-sim: $(SOURCES)/design.json
 	@test -f $(FINAL_NETLIST) || { echo "bist-sim: no netlist $(FINAL_NETLIST)"; exit 1; }
 	@mkdir -p $(dir $(BIST_LOG))
 	@echo "bist-sim: $(FINAL_NETLIST)"
@@ -350,52 +350,9 @@ endef
 $(VIEWS)/views.done: $(VIEWS)/views.inputs
 	$(call write_views,$(BUILD)/6_final,$(VIEWS))
 
-$(ECO_VIEWS)/views.done: $(ECO_VIEWS)/views.inputs
-	$(call write_views,$(ECO_BUILD)/7_final,$(ECO_VIEWS))
-
-# METAL-ONLY ECO
-# The patched RTL is synthesized as release 1.1's was, in a build folder of
-# its own, for the proofs and the gate-level runs against it.
-.PHONY: eco-synth eco-equiv eco-simulations eco-bist-sim
-eco-synth: $(ECO_SOURCES)/design.json
-	$(MAKE) --no-print-directory $(ECO_SYNTH)/1_synth.v BUILD=$(ECO_SYNTH) RTL_FILES="$(ECO_RTL)"
-
-# Spare cells and new wires on release 1.1's final database
-$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/7_eco.inputs
-	$(PNR_ENV) INPUT=$(BUILD)/6_final.odb ECO_NETS=$(ECO_BUILD)/7_eco_nets.tcl OUTPUT=$@ REPORT=$(ECO_BUILD)/7_eco.rpt \
-	  DRC=$(ECO_BUILD)/7_eco_drc.rpt SPEF=$(ECO_BUILD)/7_eco.spef ROUTE_OPTIONS="$(ROUTE_OPTIONS)" \
-	  $(PNR) -exit -no_init -threads $(ROUTE_THREADS) -log $(ECO_BUILD)/7_eco.log flow/plate_sent_eco.tcl > /dev/null
-	cat $(ECO_BUILD)/7_eco.rpt
-
-$(ECO_BUILD)/7_final.odb: $(ECO_BUILD)/7_final.inputs
-	$(PNR_ENV) INPUT=$(ECO_BUILD)/7_eco.odb OUTPUT=$@ DEF=$(ECO_BUILD)/7_final.def NETLIST=$(ECO_BUILD)/7_final.v \
-	  REPORT=$(ECO_BUILD)/7_final.rpt DRC=$(ECO_BUILD)/7_final_drc.rpt \
-	  $(PNR) $(PNR_FLAGS) -log $(ECO_BUILD)/7_final.log flow/final.tcl > /dev/null
-	cat $(ECO_BUILD)/7_final.rpt
-
-# The ECO's final netlist against the patched RTL, with the hints of the
-# patched RTL's synthesis
-eco-equiv: eco-synth $(ECO_BUILD)/7_final.odb
-	$(MAKE) --no-print-directory equiv BUILD=$(ECO_SYNTH) RTL_FILES="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_BUILD)/7_final.v
-
-# Scan shift, reset check, memory BIST and planted faults on the ECO's
-# final netlist, with the patched bench; the chains are release 1.1's.
-ECO_BENCH = $(patsubst tb/%,$(ECO_SOURCES)/tb/%,$(BENCH_FILES))
-eco-simulations: $(ECO_BUILD)/7_final.odb $(ECO_SOURCES)/design.json
-	status=0; \
-	  $(MAKE) -k scan-sim xsim-netlist PLACED_NETLIST=$(ECO_BUILD)/7_final.v SCAN_LOG=$(ECO_BUILD)/scan_sim_7_final.log \
-	    XSIM_LOGS=$(ECO_BUILD)/xsim || status=1; \
-	  $(MAKE) -k bist-sim bist-faults FINAL_NETLIST=$(ECO_BUILD)/7_final.v BIST_LOG=$(ECO_BUILD)/bist/bist_sim.log \
-	    FAULT_DIR=$(ECO_BUILD)/faults BENCH_FILES="$(ECO_BENCH)" || status=1; \
-	  exit $$status
-
-eco-bist-sim:
-	$(MAKE) --no-print-directory bist-sim FINAL_NETLIST=$(ECO_BUILD)/7_final.v BIST_LOG=$(ECO_BUILD)/bist/bist_sim.log \
-	  BENCH_FILES="$(ECO_BENCH)"
-
 # ONE BENCH RUN ON A NETLIST
 # Any run of the top-level bench on a netlist, from X without timing, for
-# example the patched bench on release 1.1's final netlist. The run's
+# example a new run on the final netlist. The run's
 # verdict is its last line.
 BENCH_TEST ?= registers
 BENCH_LOG ?= $(dir $(FINAL_NETLIST))bench_$(BENCH_TEST).log
