@@ -66,6 +66,9 @@ $(SOURCES)/design.json: design.json $(PATCHES) $(FROZEN_RTL) $(wildcard tb/*) $(
 
 $(PATCHED_RTL): $(SOURCES)/design.json ;
 
+.PHONY: sources
+sources: $(SOURCES)/design.json
+
 # STAGE INPUTS
 # A stage reruns only when the content of its inputs changes: each
 # .inputs file holds their checksums and is rewritten only when one differs.
