@@ -22,21 +22,28 @@ because the scan swap follows the floorplan.
    * - Item
      - Value
    * - Cell area after scan
-     - 1.879 mm2 (86,643 cells, 19,498 flops)
+     - 1.881 mm2 (86,861 cells, 19,504 flops, run 016)
    * - Macro area
      - 2.361 mm2
    * - Core area at 62%
-     - (1.879 + 2.361) / 0.62 = 6.84 mm2
+     - (1.881 + 2.361) / 0.62 = 6.84 mm2
    * - Core
-     - 3,308.16 x 2,067.66 um (1.60 to 1)
+     - 3,307.68 x 2,067.66 um (1.60 to 1), release 1.1's
    * - Die, with a margin of one row and two sites
-     - 3,328.32 x 2,090.34 um, 6.957 mm2 (limit 7 mm2)
+     - 3,327.84 x 2,090.34 um, 6.956 mm2 (limit 6.96 mm2)
 
 The north row needs four window banks, two spacings of 10 um and the AXI
 channel of 60 um, which is 3,220 um. At twelve lanes the core is wider than
 that at 1.6 to 1, so the aspect ratio sets the width and the height follows
-from the area. The floorplan stops with an error if the die exceeds 7 mm2,
-which leaves 0.6% of margin at this size.
+from the area. The floorplan stops with an error if the die exceeds the
+specification's 6.96 mm2.
+
+Once a layout is released, its core is kept (``held_core`` in
+``flow/settings.tcl``), so that the outline stays where the chip's
+floorplan has it. The floorplan stops with an error if the cells would
+fill the kept core more than a point above the planned utilization. Release
+1.3's cells fill it to 62.0%; derived from the area, its core would have
+been 1.44 um wider.
 
 Rows and bands
 --------------
@@ -449,8 +456,10 @@ gaps, and detailed routing takes about a minute at this size. Metal1 keeps
      - Run 007
      - Run 008
      - Run 009
+     - Run 016
    * - Metal1
      - 98
+     - 0
      - 0
      - 0
      - 0
@@ -459,8 +468,10 @@ gaps, and detailed routing takes about a minute at this size. Metal1 keeps
      - 13
      - 12
      - 3
+     - 24
    * - Metal3
      - 36
+     - 0
      - 0
      - 0
      - 0
@@ -469,8 +480,10 @@ gaps, and detailed routing takes about a minute at this size. Metal1 keeps
      - 10
      - 6
      - 1
+     - 16
    * - Metal5
      - 12
+     - 0
      - 0
      - 0
      - 0
@@ -479,6 +492,7 @@ gaps, and detailed routing takes about a minute at this size. Metal1 keeps
      - 23
      - 18
      - 4
+     - 40
 
 In run 006 the overflow sat in the 65 um east of the lower lane row and in
 the 10 um strip below it (see Rows and bands). The routing strip under the
@@ -505,6 +519,14 @@ having free tracks. Setup on the global routes rose from +0.221 to
 +0.334 ns. Global
 route therefore still does not end with no overflow; detailed routing ends
 with no violation.
+
+Release 1.3's placement (run 016, the same floorplan) crowds the same gap
+harder: all 40 edges lie in 27 gcells between ACC3 and ACC4, at x = 2,138
+to 2,246 um and 25 to 60 um above the row's pin edge, up to four tracks
+over, on vertical routes of lanes 3 and 4, the fetch unit's BIST fail bits
+and clock leaves. A half-density region raised to twice the pin halo moved
+the crowding up the gap and gave 88 edges on a scratch build, so the
+region stays as it is. Detailed routing again ends with no violation.
 
 Clock trees to GDS
 ------------------

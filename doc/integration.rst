@@ -42,12 +42,9 @@ Test
   final netlist.
 - ``test_mode`` and ``scan_en`` are low in functional operation. In scan test
   ``test_mode`` is held high for the whole test and every flop runs on
-  ``tck``. There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``, 15 of
-  1,219 flops and one of 1,213 (run 012); chains that cross from one clock
-  domain to another do so through a lockup latch. The 222 spare flops are on
-  no chain, and release 1.2's two flops, taken from them, stay off the
-  chains: the chains are release 1.1's, and the scan shift passes on all 16
-  of them on release 1.2's final netlist (run 014).
+  ``tck``. There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``, each
+  of 1,219 flops (run 016); chains that cross from one clock domain to
+  another do so through a lockup latch. The spare flops are on no chain.
 
 Outline, supplies and keep-outs
 -------------------------------
@@ -65,17 +62,17 @@ Outline, supplies and keep-outs
   and 580.08, 1,700.08 and 2,780.08 um (VSS). These twelve points are the
   sources of the block's IR drop and current-density figures; other taps
   are not covered by them.
-- Power: 131 mW at the typical corner on the workload (run 012, see the README).
+- Power: 132.5 mW at the typical corner on the workload (run 016, see the README).
 
 Spare cells
 -----------
 
-There are 111 spare groups, each of 11 cells: one each of ``sdfrbpq_1``,
+There are 112 spare groups, each of 11 cells: one each of ``sdfrbpq_1``,
 ``nand2_2``, ``nor2_2``, ``inv_4``, ``mux2_2``, ``buf_4``, ``a21oi_2`` and
 ``xor2_1``, and the set begun again, with ``tielo`` cells holding their
 inputs low (at most 8 inputs a tie). They make 1.47% of the final cell
-area (1.53% of the cell area when they are placed, before the clock trees
-and repair), and every flop has a group within 185.7 um (run 012). The groups sit on a grid
+area (1.54% of the cell area when they are placed, before the clock trees
+and repair), and every flop has a group within 189.4 um (run 016). The groups sit on a grid
 of about 250 um, with extra groups where a flop was out of reach. Each
 spare flop is clocked from the ungated clock of the nearest flop; its other
 inputs, reset included, are tied low like every other spare input. The cells are named ``spare_<group>_<index>`` and
@@ -87,114 +84,16 @@ connections on Metal1 to Metal5 without moving any cell. A flop taken for a
 fix keeps its clock. After the fix the final netlist must be proved again,
 and sign-off rerun.
 
-Release 1.2: metal-only change
-------------------------------
+Earlier changes
+---------------
 
-Release 1.2 adds ``STATUS.plate_sent`` and its interrupt enable (bit 7 of
-``STATUS`` and ``IRQ_ENABLE``, see :doc:`interface`) to release 1.1's layout
-without new base layers. The RTL and testbench changes are the patches in
-``eco/``, which ``make`` applies to copies in ``build/eco/src``; ``rtl/`` and
-``tb/`` stay release 1.1's, so ``make`` still rebuilds release 1.1's routed
-database, and the change is made on it (``flow/plate_sent_eco.tcl``):
-
-- The nets that the change reads are found in release 1.1's final netlist by
-  their logic function over the register port's address, valid and write
-  registers and the fetch unit's plate-end registers
-  (``scripts/eco_nets.py``): the inverted plate-sent event, the decodes of
-  addresses 0x01 and 0x02, the write strobe of ``STATUS`` and the inverted
-  write strobe. The write data bit is the register's output, and the
-  ``D`` inputs of ``u_reg_file.irq_level`` and ``u_reg_port.read_hold[7]``
-  are found from their registers.
-- Each new cell takes the free spare of its kind nearest to the drivers of
-  the nets it reads and the register pins it drives. A spare is free while
-  its inputs are on tie nets; a spare flop is taken only if its clock comes
-  from the core clock multiplexer through buffers alone (218 of the 222
-  do). The flops keep their clocks, and their resets join the nearest reset
-  net of the register file that has room under the fanout limit of 8.
-- The inputs taken are cut from their tie nets, the touched nets lose their
-  wires, and the global router's incremental session and the detailed
-  router route them again on Metal1 to Metal5.
-- The GDS is streamed from the new DEF, and the metal fill is drawn again
-  only in windows around the routes that changed; all other fill is
-  release 1.1's (``flow/refill_gds.py``).
-
-The two new flops are on no scan chain, so the 16 chains are exactly
-release 1.1's.
-
-.. list-table:: Spare cells taken (run 014)
-   :header-rows: 1
-
-   * - Function
-     - Kind
-     - Cell
-     - Distance from its aim (um)
-   * - ``STATUS.plate_sent``
-     - ``sdfrbpq_1``
-     - ``spare_4_0``
-     - 95.4
-   * - ``IRQ_ENABLE`` bit 7
-     - ``sdfrbpq_1``
-     - ``spare_4_8``
-     - 127.9
-   * - clear strobe, inverted
-     - ``nand2_2``
-     - ``spare_5_1``
-     - 94.8
-   * - status held, inverted
-     - ``nand2_2``
-     - ``spare_4_1``
-     - 76.2
-   * - status next state
-     - ``nand2_2``
-     - ``spare_16_1``
-     - 86.9
-   * - enable load strobe
-     - ``nor2_2``
-     - ``spare_5_2``
-     - 111.5
-   * - enable next state
-     - ``mux2_2``
-     - ``spare_5_4``
-     - 86.4
-   * - interrupt, inverted
-     - ``a21oi_2``
-     - ``spare_4_6``
-     - 59.8
-   * - interrupt next state
-     - ``inv_4``
-     - ``spare_5_3``
-     - 81.0
-   * - read bit 7 of ``STATUS``, inverted
-     - ``a21oi_2``
-     - ``spare_11_6``
-     - 179.8
-   * - read bit 7 of ``IRQ_ENABLE``, inverted
-     - ``nand2_2``
-     - ``spare_4_9``
-     - 64.2
-   * - read data bit 7
-     - ``nand2_2``
-     - ``spare_5_9``
-     - 49.6
-
-Eight tie nets of groups 4, 5, 11 and 16 lost inputs. The routes of 34 nets
-changed: the 12 new ones, 19 whose pins changed (the read nets, the two
-rewired register inputs, two reset nets and the eight tie nets), and 3
-that their routes displaced (run 014, ``build/eco/7_route_diff.txt``).
-
-The ECO's sign-off configuration (``signoff/spello_eco.toml``) holds the
-layout to release 1.1's final DEF: placement, base layers, clock tree,
-pins, pin order and outline show no change, and no cell was added, removed,
-moved or resized. Timing and power are release 1.1's to within 0.1 ps of
-setup slack (+0.177 ns) and 1 uW (130.5 mW) in run 014. The LEF is
-unchanged, and no value of the Liberty models moves by more than 2.8 ps at
-the slow corner, 1.4 ps at the typical and 0.8 ps at the fast one
-(``views/eco/`` against ``views/``).
-
-A further metal-only fix still has 1,653 free spare cells in all 111
-groups, 1.45% of the cell area, with every flop within 185.7 um of a group
-that has free cells (``make eco-check-layout``), and 216 free spare flops
-on the core clock.
+Release 1.3 is laid out anew from the patched RTL, so the changes after
+RTL freeze are ordinary cells of the layout and no spare cell is taken.
+Release 1.2 was a metal-only change of release 1.1's layout made of spare
+cells; its scripts (``flow/plate_sent_eco.tcl``, ``scripts/eco_nets.py``,
+``flow/refill_gds.py``, ``scripts/route_diff.py``) and its sign-off
+configuration (``signoff/spello_eco.toml``) stay in the tree and run at
+commit ``2e33f78``. ``make`` does not call them.
 
 Physical views
 --------------
@@ -203,10 +102,10 @@ The hand-off views are built by ``make views`` into ``build/views``: the
 filled GDS, the LEF abstract, Liberty at the slow, typical and fast corners,
 the final netlist, SPEF and one SDC per mode. The LEF and the three Liberty
 files are also committed in ``views/``, and sign-off holds every build to
-them. Release 1.2's views are built by ``make eco-views`` into
-``build/eco_views`` from the ECO's final database, and its LEF and Liberty
-are committed in ``views/eco/``. The LEF is release 1.1's, since no pin,
-outline or blockage changed. Their state is in the README.
+them. The outline is kept from release 1.1. The pins stay in their edge
+regions, but the floorplan places them anew with each layout, so release
+1.3's pin places differ from release 1.1's (the pin table is in
+``doc/generated/pins.rst``). Their state is in the README.
 
 The timing models are written from the routed design with its extracted
 parasitics, one corner a session (slow, typical, fast). The SPEF files come
@@ -294,8 +193,8 @@ The chip netlist holds the block as ``u_spello``, a flop driving
 ``pix_ready`` and a tie cell on ``test_mode`` and ``scan_en``. The block is
 placed FIRM with 100 um of margin and each cell 20 um outside the pin it
 serves. Clocks are ideal, so OpenROAD takes the model's clock tree path arcs
-(1.60 to 2.35 ns on ``clk`` at the slow corner and zero input slew, run 012;
-2.01 to 2.86 ns in release 1.0) as the
+(1.63 to 2.44 ns on ``clk`` at the slow corner and zero input slew, run 016)
+as the
 insertion delay that the chip's tree must match at the block.
 
 An output pin without a net is counted but does not fail the SPEF check. In
@@ -316,16 +215,8 @@ the 5% late derate would move the ``clk`` clock-to-out figures (about
 3.9 ns) by some 190 ps, and a model of another corner moves every figure by
 far more, so both fail. The tolerance must also cover the difference
 between two timers, because the router's timer writes the model and
-OpenROAD reads it. On run 012's views, 563 of the 565 figures agree within
-4 ps at the slow corner and 564 at the typical and fast corners. The others
-are the hold slacks of ``tdr_update`` (all three corners) and ``tdr_sel``
-(slow), lower on the model than on the flat block in OpenROAD by 35 and
-24 ps (slow), 21 ps (typical) and 15 ps (fast); release 1.0's views gave
-34, 21 and 15 ps. On run 007's views the cause was read on their path: the
-two timers gave one ``sg13g2_a22oi_1`` a delay of 0.102 and 0.131 ns, and
-the router's own flat timing gave exactly the model's figure, so the model
-is the more pessimistic of the two there. That path was not read again on
-the later views.
+OpenROAD reads it. On run 016's views all 565 figures agree within 4.2 ps
+at the slow corner, 1.7 ps at the typical and 8.2 ps at the fast one.
 
 Two properties of the model matter to the chip's constraints:
 
@@ -347,36 +238,37 @@ of no LEF pin, both naming ``reg_irq``, and the target passes only then.
 Results
 ~~~~~~~
 
-.. list-table:: Read-in of run 012's views (LEF MD5 8d6a08203005) at the slow, typical and fast corners
+.. list-table:: Read-in of run 016's views at the slow, typical and fast corners
    :header-rows: 1
 
    * - Part
      - Result
    * - LEF
      - 3327.84 x 2090.34 um at 0 0, equal to the routed DIEAREA. 341 signal
-       pins, shapes 178 on Metal2, 88 on Metal3 and 75 on Metal4.
+       pins, shapes 169 on Metal2, 88 on Metal3 and 84 on Metal4.
        Obstructions cover the whole outline on Metal1 to TopMetal1. 82 VDD
        and 83 VSS straps cross the block on TopMetal1 at a 40 um pitch.
    * - chip, slow
-     - links and places, with setup slack 5.435, 6.950 and 4.170 ns and
-       hold slack 2.209, 1.019 and 3.782 ns through ``pix_data[0]``,
+     - links and places, with setup slack 6.183, 6.873 and 3.869 ns and
+       hold slack 1.585, 1.140 and 4.220 ns through ``pix_data[0]``,
        ``plate_data[0]`` and ``pix_ready``
    * - chip, typical
-     - setup 6.183, 7.172 and 4.664 ns, hold 1.363, 0.579 and 3.053 ns
+     - setup 6.662, 7.142 and 4.581 ns, hold 0.981, 0.658 and 3.257 ns
    * - chip, fast
-     - setup 6.612, 7.309 and 4.968 ns, hold 0.900, 0.337 and 2.664 ns
+     - setup 6.927, 7.288 and 4.964 ns, hold 0.639, 0.389 and 2.737 ns
    * - netlist
-     - 110,675 instances and 341 ports, 110,666 of 110,666 nets annotated
+     - 112,015 instances and 341 ports, 111,995 of 111,995 nets annotated
        from each corner's SPEF
    * - model
-     - 565 slacks compared at each corner; worst delta -34.6 ps (slow),
-       -20.7 ps (typical) and -14.7 ps (fast), each ``tdr_update`` hold
+     - 565 slacks compared at each corner; worst delta -4.2 ps (slow,
+       ``plate_data[43]`` setup), 1.7 ps (typical, ``pix_sof`` hold) and
+       -8.2 ps (fast, ``axi_araddr[0]`` setup)
    * - GDS
      - one top cell ``spello``, bounding box and boundary equal to the LEF
        outline, 343 labels, one for every LEF pin, each on its pin
    * - run time
-     - 296 s for the three corners side by side (202 to 217 s each in the
-       block session), within ``make signoff`` of run 012
+     - 196 s for the three corners side by side (133 to 150 s each in the
+       block session), within ``make signoff`` of run 016
 
 The three SDC views are not read by the read-in; the chip session applies
 its own constraints and ``ports.sdc``.

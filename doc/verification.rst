@@ -86,15 +86,16 @@ runs.
        raised while enabled stays refused when the enable is cleared during
        the handshake; a start raised during a run gives a second run
 
-Release 1.2 checks
-------------------
+Checks after RTL freeze
+-----------------------
 
-The plate-sent bit of release 1.2 is tested by the patched bench
+The changes after RTL freeze are tested by the patched bench
 (``eco/tb.patch``, applied with the RTL patch to copies in
-``build/eco/src``); ``tb/`` itself is release 1.1's and locked. The twelve
-runs stay, and the workload's stimulus is unchanged, so its log and power
-window are release 1.1's. Every run's ``STATUS`` checks now expect bit 7 as
-the plate stream sets it. The new checks are:
+``build/eco/src``); ``tb/`` itself is release 1.1's and locked. Sign-off
+takes at most twelve runs, so the new checks join existing runs, and the
+workload's stimulus is unchanged, so its log and power window are release
+1.1's. Every run's ``STATUS`` checks expect bit 7 as the plate stream sets
+it. The checks of the plate-sent bit (release 1.2) are:
 
 - ``registers``: bit 7 set after plates, kept by writes of 0 and by writes
   of 1 to the other bits, cleared by a write of 1; ``IRQ_ENABLE`` reads
@@ -118,13 +119,53 @@ the plate stream sets it. The new checks are:
   set and enabled, clear both bits and ``reg_irq``, and a read raised during
   them gives the reset value.
 
-The patched bench fails on release 1.1's RTL in every run, and on release
-1.1's final netlist in the two runs tried (run 014):
+These checks fail on release 1.1's RTL in every run, and on release 1.1's
+final netlist in the two runs tried (run 014):
 
 .. code-block:: text
 
    registers:  ERROR at 6647.8 ns: all ones: register 02 reads 00000038, expected 000000b8
    reset_core: ERROR at 123697.8 ns: reg_irq is 0, expected 1: STATUS.plate_sent set and enabled before rst_n
+
+The checks of release 1.3 are:
+
+- ``registers``: blank 128 x 16 frames whose ``pix_sof`` pair meets a write
+  of 0 to ``CTRL`` from -2 to 10 clk cycles after ``reg_req``. A pair that
+  is taken must start a frame that is counted in ``FRAME_COUNT`` and ends
+  on its own; a pair that is held must stay held until ``CTRL.enable`` is
+  set again, and its frame must then run and be counted. A second sweep
+  adds a BIST start that reaches clk 1 to 7 cycles after the pair: if the
+  pair was taken the start must be refused, and no pair may be taken while
+  BIST runs.
+- ``axi``: a monitor in every run fails a burst requested more than two
+  cycles after the first error beat of its candidate is accepted, and a
+  header sent while beats are still owed. The run then streams frames whose
+  windows are 4 to 5 beats wide with every window pixel an edge point, so
+  that the extractor's queue fills and holds ``axi_rready`` low, with read
+  latency 1 to 20, ``axi_arready`` low in stretches so that a burst can wait
+  in the address slice, and one DECERR on a middle beat of the third or a
+  later burst of each of 64 candidates.
+- ``bist``: with first captures 2, 3, 4 and 5 tck after the update of a
+  start, an accepted start after a pass, a refused start after a pass and
+  an accepted start after a refused one must read ``b0000000`` at every
+  capture until their outcome.
+
+On the RTL before these changes exactly these three runs fail:
+
+.. code-block:: text
+
+   registers: pix_sof offered 5 clk cycles after reg_req of a write clearing CTRL.enable:
+              the frame did not end within 8192 cycles, 2 of 1024 pairs taken, pix_ready 0
+   axi:       AR 80023198 len 4 requested 7 cycles after the first error beat of slot 1 of
+              frame 1, with 2 bursts owed
+   bist:      accepted start after a pass: capture at tck edge u+2 reads b0000005, expected b0000000
+
+On the patched RTL the pair is taken up to an offset of 6 cycles and held
+from 7, 7 of the 64 failed candidates had a burst waiting in the address
+slice, and bursts come at most one cycle after the first error beat. The
+bench is run at 12 lanes only, because sign-off sets no parameter of it, and
+the BIST start's arrival in clk is estimated from the tck and clk periods
+(one arrival a sweep offset, about 1.4 to 5.5 cycles after the pair).
 
 Results
 -------
@@ -137,80 +178,64 @@ Each figure names the commit it was run on.
    * - Check
      - Result
      - Commit
-   * - Sign-off bench (Verilator), 12 runs
+   * - Sign-off bench (Verilator), 12 runs of the patched bench on the
+       patched RTL
      - pass; ``candidate_cycles`` 12,154, ``pixel_stall_cycles`` 0
-     - run 012 (``6403e8a``)
+     - run 016 (``ea146d5``)
    * - Sign-off mutants, draw 1
      - pass, 27 of 30 caught, 20 of 20 in control logic; 2 more proved
        equivalent in run 005
-     - run 012
+     - run 016
    * - Sign-off mutants, draw 2 (``--seed 2``)
      - pass, 26 of 30 caught, 17 of 20 in control logic
      - ``4f5d3cc`` with the tests of the ``forwarding`` case and the
        stronger ``bist`` and ``reset_reg`` runs
    * - Sign-off coverage
-     - pass, 98.7% of lines, 97.5% of branches
-     - run 012
+     - pass, 98.7% of lines (2,367 of 2,398), 97.5% of branches (884 of 907)
+     - run 016
    * - Sign-off gate simulation, synthesized and final netlists
      - pass, 24 of 24 items
-     - run 012
+     - run 016
    * - Sign-off structure and crossings, final netlist
-     - pass (7 of 7 and 13 of 13 items)
-     - run 012
+     - pass (7 of 7 and 13 of 13 items; the BIST results as qualified data,
+       25 crossings)
+     - run 016
    * - Sign-off equivalence (synthesized against final netlist) and RTL
        against the final netlist
-     - pass; 1,195 of 64,026 compare points of the RTL comparison rest on
-       20,000 random cycles, not on a proof
-     - run 012
+     - pass; 663 of 64,253 compare points of the RTL comparison rest on 64 random runs of 20,000 cycles, not on a proof
+     - run 016
    * - Equivalence proof of the routed netlist by the equivalence checker (see ``tools/``) (``make equiv``, also in CI)
      - EQUIVALENT, 6,018 of 6,018 compare points
-     - run 012
-   * - Unit benches (``make unit-tests``)
+     - run 016
+   * - Unit benches of the frozen units (``make unit-tests``)
      - 10 of 10 pass
-     - ``424ae59``
+     - CI rehearsal of ``ce661e8``
    * - Scan shift simulation (``make scan-sim``)
      - all 16 chains shift with their exact length and order, placed and
        final netlists
-     - runs 012 and 015
+     - run 016
    * - Reset X check (``make xsim``, ``make xsim-netlist``)
      - 14 control outputs known for 600 cycles after reset, RTL and netlist
-     - runs 012 and 015
+     - run 016
    * - Supply current density (``scripts/check_current.py``)
-     - pass: Metal1 0.76, Metal5 0.84, TopVia1 0.62, TopMetal1 0.52 times
-       the allowed density (run 009: Metal1 0.85; run 007: 1.25, failed)
-     - runs 012 and 015
+     - passes on every layer and via: Metal1 0.90 of the allowed density, Metal5 0.94, TopVia1 0.69, TopMetal1 0.51
+     - run 016
    * - Memory BIST on the final netlist (``make bist-sim``, ``make bist-faults``)
      - 24 of 24 macros pass; 5 of 5 planted faults reported as their macro alone
-     - runs 012 and 015
+     - run 016
    * - Integrator's read-in of the views (``make integrator``)
      - pass at the slow, typical and fast corners; fails on its damaged LEF
-     - runs 012 and 015
+     - run 016
    * - Well gap at the SRAMs (``scripts/check_well_gap.py``)
-     - pass, closest cell outside the macros' well a tie cell at 2.270 um (run 015)
-     - runs 012 and 015
-   * - Release 1.2, sign-off of the ECO configuration (bench, coverage,
-       mutants, gate simulation, equiv, rtl, frozen and the rest)
-     - SIGNOFF PASS, 32 checks in each run: 12 runs pass on the patched
-       RTL; coverage 98.7% of lines and 97.5% of branches; mutants 27 of 30, 20 of 20 in
-       control logic; gate simulation 24 of 24 items; frozen 6 of 6
-     - runs 014 (``79de20d``) and 015 (clean checkout of ``ae57230``)
-   * - Release 1.2, patched bench on release 1.1
-     - fails: every run on the RTL, ``registers`` and ``reset_core`` on the
-       final netlist (``make netlist-bench``)
-     - run 014
-   * - Release 1.2, proof of the ECO's final netlist against the patched
-       RTL (``make eco-equiv``, also in CI)
-     - EQUIVALENT, 6,018 of 6,018 compare points
-     - runs 014 and 015
-   * - Release 1.2, scan shift, reset X check and memory BIST on the ECO's
-       final netlist (``make eco-simulations``)
-     - 16 of 16 chains; 14 control outputs known; 24 of 24 macros, 5 of 5
-       planted faults reported alone
-     - runs 014 and 015
-   * - Release 1.2, net search and route comparison of the ECO
-       (``make eco-nets-case route-diff-case``)
-     - each fails on its bad case
-     - ``79de20d``
+     - pass, closest cells a clock buffer, a decap and a fill cell at 2.275 um
+     - run 016
+   * - Release 1.3's checks on release 1.2's RTL
+     - fail: ``registers``, ``axi`` and ``bist``; the other nine runs pass
+     - ``ea146d5``
+   * - Release 1.2, sign-off of its metal-only ECO configuration
+       (``signoff/spello_eco.toml``)
+     - SIGNOFF PASS, 32 checks, release run 33 checks
+     - runs 014 and 015 (``ae57230``)
 
 Of draw 1's three survivors, two (a read clock-gate enable stuck on, and the
 extractor macro's BIST write bit stuck on) change no output, because a macro
