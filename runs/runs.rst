@@ -169,3 +169,13 @@ otherwise.
      - 0 router violations, 0 kit DRC markers
      - die 6.956
      - 015_release_1_2_signoff.rst
+   * - 016
+     - ``ea146d5`` (RTL ``4f5d3cc`` with ``eco/rtl.patch``; release 1.3)
+     - new layout of the patched RTL on release 1.1's core; ``make signoff`` from a clean checkout SIGNOFF PASS (31 checks), every own check passes, exit 0; release run on its build SIGNOFF PASS (32 checks, record 19 of 19); release 1.3
+     - sign-off +0.534 (+0.324 routed before the ECO stage, which added no cell)
+     - 0
+     - sign-off +0.063
+     - 40 edges (Metal2 24, Metal4 16), all between ACC3 and ACC4
+     - 0 router violations, 0 kit DRC markers
+     - die 6.956
+     - 016_release_1_3.rst
