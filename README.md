@@ -117,8 +117,9 @@ Closed:
   its ECO stage. It fails on an unrouted net, and on a router violation or a
   negative slack after the ECO stage that `signoff/pending` does not list;
   the equivalence checker then proves the final netlist equal to the
-  patched RTL. A clean-clone rehearsal of `ce661e8` (`.ci/run`, empty HOME)
-  passed in 993 s (flow and test side by side) on a machine shared with the sign-off run of run 016.
+  patched RTL. A clean-clone rehearsal of `589b4ed` (`.ci/run`, empty HOME)
+  passed in 866 s with the flow and the test command side by side on an
+  otherwise idle machine (993 s for `ce661e8` beside run 016's sign-off).
 
 Open (standing in `signoff/pending`):
 
@@ -127,7 +128,6 @@ Open (standing in `signoff/pending`):
   22.8 mW against 20.9, with 3,756 clock buffers from the tree stage
   against 3,480, for the same clock tree settings; the macros' 40.6 mW is
   unchanged. The layout run was not repeated to chase it.
-
 - `clk` register latency 2.626 ns against the 2.2 ns target (3.076 in
   release 1.0). The tree builder balances every register to the latest and
   pads the near ones, and from the port east of the south macro row the
@@ -149,8 +149,11 @@ Open (standing in `signoff/pending`):
 Noted and left as they are:
 
 - The top-level bench holds `rst_n` low for 100 ns in its resets, below
-  the 200 ns minimum that the specification now gives. The bench is locked,
-  and the release 1.3 checks do not change it.
+  the 200 ns minimum of the specification's reset table. The bench is
+  locked, and the release 1.3 checks do not change it.
+- Sign-off's own `clock_skew_ns` figure reads 0.402 ns on release 1.3
+  (0.257 ns in release 1.1). It is no bar of the configuration, and what
+  it spans was not examined.
 - The new bench checks run at 12 lanes only, because sign-off sets no
   parameter of the bench, and the BIST start's arrival in `clk` in the
   frame-start check is estimated from the clock periods.
