@@ -41,6 +41,25 @@
        end
      end
    end
+--- a/rtl/candidate_filter.sv
++++ b/rtl/candidate_filter.sv
+@@ -27,6 +27,7 @@
+   output logic [5:0]    abandoned_add,
+   output logic          list_valid,
+   output logic [5:0]    list_count,
++  output logic          list_pending,         // frame done, list not yet handed over
+   output logic          candidate_busy
+ );
+ 
+@@ -429,4 +430,8 @@
+ 
+   assign candidate_busy = in_process | remaining;
+ 
++  // A frame's list is on its way from frame_done until the handover, and
++  // the candidate path takes it over from the cycle after.
++  assign list_pending = done1 | done2 | done3 | done4 | done5;
++
+ endmodule
 --- a/rtl/edge_unit.sv
 +++ b/rtl/edge_unit.sv
 @@ -24,6 +24,7 @@
@@ -270,7 +289,15 @@
    logic                frame_active;
    logic                label_overflow;
    logic                fetch_error_event;
-@@ -286,6 +287,7 @@
+@@ -125,6 +126,7 @@
+   logic                list_valid;
+   logic [5:0]          list_count;
+   logic                candidate_busy;
++  logic                list_pending;
+   logic                axi_idle;
+   logic                plate_idle;
+   logic                bist_active;
+@@ -286,6 +288,7 @@
      .map_row_first    (map_row_first),
      .map_row_last     (map_row_last),
      .frame_start      (frame_start),
@@ -278,61 +305,94 @@
      .frame_active     (frame_active),
      .frame_copy       (frame_copy),
      .config_copy      (config_copy),
-@@ -519,6 +521,8 @@
+@@ -350,6 +353,7 @@
+     .abandoned_add    (abandoned_add),
+     .list_valid       (list_valid),
+     .list_count       (list_count),
++    .list_pending     (list_pending),
+     .candidate_busy   (candidate_busy)
+   );
+ 
+@@ -517,8 +521,11 @@
+   );
+ 
    // FRAMES IN FLIGHT
-   // A frame is in the frame path from its accepted pix_sof until the labeler
-   // has completed its last component, which can overlap the next frame's start.
-+  // The count follows frame_start, and frame_entering covers the cycles from
-+  // the pix_sof handshake to it.
+-  // A frame is in the frame path from its accepted pix_sof until the labeler
+-  // has completed its last component, which can overlap the next frame's start.
++  // A frame is in the frame path from its accepted pix_sof until its list has
++  // been handed to the candidate path, which can overlap the next frame's
++  // start. The count follows frame_start and the labeler's frame_done;
++  // frame_entering covers the cycles from the pix_sof handshake to the count,
++  // and list_pending those from frame_done to the handover.
  
    always_ff @(posedge core_clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
-@@ -528,7 +532,7 @@
+@@ -528,7 +535,8 @@
      end
    end
  
 -  assign block_idle = (frames_in_flight == 2'd0) & ~candidate_busy & axi_idle & plate_idle;
-+  assign block_idle = (frames_in_flight == 2'd0) & ~frame_entering & ~candidate_busy & axi_idle & plate_idle;
++  assign block_idle = (frames_in_flight == 2'd0) & ~frame_entering & ~list_pending & ~candidate_busy & axi_idle
++                      & plate_idle;
  
    // EVENTS FOR THE REGISTER FILE
    assign fetch_error_event = fetch_done & fetch_error;
 --- a/rtl/test_register.sv
 +++ b/rtl/test_register.sv
-@@ -33,6 +33,9 @@
+@@ -33,6 +33,11 @@
    logic        core_running;
    logic        done_sync;
    logic        refused_sync;
 +  logic        request_ending;
 +  logic        result_hidden;
 +  logic        result_shown;
++  logic        pass_held;
++  logic [23:0] fail_held;
  
    // RESETS
    reset_sync u_test_reset (
-@@ -43,7 +46,13 @@
+@@ -43,7 +48,14 @@
    );
  
    // DATA REGISTER
 -  assign capture_word = {5'b10110, fail, pass, refused_sync, done_sync};
 +  // From the update that starts a run until its acknowledge has returned,
 +  // done and refused may still show the last run, so every result reads 0.
-+  // Pass and the fail bits are read only with the synchronized done, which
-+  // rises after them.
++  // Pass and the fail bits are read from their tck copies, and only with the
++  // synchronized done.
 +  assign result_hidden = start_pending | start_request | request_ending;
 +  assign result_shown = done_sync & !result_hidden;
-+  assign capture_word = {5'b10110, fail & {24{result_shown}}, pass & result_shown, refused_sync & !result_hidden, result_shown};
++  assign capture_word = {5'b10110, fail_held & {24{result_shown}}, pass_held & result_shown, refused_sync & !result_hidden,
++                         result_shown};
  
    always_ff @(posedge tck or negedge test_rst_n) begin
      if (!test_rst_n) begin
-@@ -64,8 +73,6 @@
+@@ -64,8 +76,22 @@
    assign tdr_tdo = shift_register[0];
  
    // RESULTS
 -  // Pass and the fail bits settle before done rises and then hold, so only
 -  // done and refused need synchronizers.
++  // Pass and the fail bits change in clk only in the cycle in which done
++  // changes. Their tck copies follow them while the synchronized done is low
++  // and hold while it is high: the copy taken at the edge where it rises had
++  // settled a tck before, and a clear by a start or rst_n reaches the copies
++  // only after the synchronized done has fallen, so a capture shows either
++  // the whole result or none.
++  always_ff @(posedge tck or negedge test_rst_n) begin
++    if (!test_rst_n) begin
++      pass_held <= 1'b0;
++      fail_held <= '0;
++    end else if (!done_sync) begin
++      pass_held <= pass;
++      fail_held <= fail;
++    end
++  end
++
    sync_cell #(.RESET_VALUE(1'b0)) u_done_sync (
      .clk   (tck),
      .rst_n (test_rst_n),
-@@ -97,7 +104,10 @@
+@@ -97,7 +123,10 @@
      .q     (acknowledge_sync)
    );
  
@@ -344,7 +404,7 @@
    assign start_rise = start_bit & !start_bit_last;
    assign launch = start_pending & !start_request & !acknowledge_sync;
  
-@@ -106,14 +116,17 @@
+@@ -106,14 +135,17 @@
        start_bit_last <= 1'b0;
        start_pending <= 1'b0;
        start_request <= 1'b0;
