@@ -461,13 +461,14 @@ register; the TAP retimes it.
 A start crosses into ``clk`` as a level four-phase handshake, reset by both
 ``trst_n`` and ``rst_n`` as the register port is. It is refused, and
 ``refused`` set, unless ``CTRL.enable`` is low, no frame is in the frame path
-(from its ``pix_sof`` until its last box is out) and the candidate path is
-idle. The conditions are checked when the start reaches ``clk``, two ``tck``
+(from its ``pix_sof`` until its list of candidates has been handed to the
+candidate path) and the candidate path is idle. The conditions are checked when the start reaches ``clk``, two ``tck``
 and about three ``clk`` cycles after the update.
 A run in progress completes through a ``trst_n`` reset. The result is kept
 through ``trst_n``, and a new start or ``rst_n`` clears it. From the update
 that starts a run, ``done``, ``refused``, ``pass`` and the fail bits read 0
-until the outcome of that start.
+until the outcome of that start. A capture taken as ``rst_n`` clears the
+result reads either the whole result or the cleared word.
 
 Memory BIST runs March C- with a solid and a checkerboard background on all 24
 macros at once, and takes 10,273 ``clk`` cycles. After it the

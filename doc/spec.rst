@@ -556,3 +556,18 @@ a failing test, and is listed here with that reason and its commit.
      - a failing test: captures up to four ``tck`` after the update showed
        the last run's result, or ``done`` without ``pass``
      - ``eco/rtl.patch`` (``8d9eddb``): ``test_register``
+   * - 1.4
+     - ``candidate_filter`` flags a frame's list from the labeler's
+       ``frame_done`` until its handover (``list_pending``), and ``spello``
+       keeps ``block_idle`` low while the flag is set
+     - a failing test: a BIST start that reached ``clk`` in the five cycles
+       between ``frame_done`` and the handover was accepted, and the list's
+       candidates were fetched and warped while BIST ran
+     - ``eco/rtl.patch`` (``6d35464``): ``candidate_filter``, ``spello``
+   * - 1.4
+     - ``test_register`` reads ``pass`` and the fail bits from ``tck``
+       copies (``pass_held``, ``fail_held``) that follow them while the
+       synchronized ``done`` is low and hold while it is high
+     - a failing test: a capture up to two ``tck`` after ``rst_n`` fell read
+       ``done`` set with ``pass`` clear and no fail bit
+     - ``eco/rtl.patch`` (``6d35464``): ``test_register``

@@ -75,7 +75,7 @@ reason = "request fields and read data, held stable by their side until the sync
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.pass", "u_mbist.fail_register"]
-reason = "BIST results, which change in clk only in the cycle in which done changes; the capture word takes them only while the synchronized done is high and no start is in flight, at least one tck after they settled"
+reason = "BIST results, which change in clk only in the cycle in which done changes; their tck copies load only while the synchronized done is low and hold while it is high, so the copy taken as it rises settled at least one tck before, and a clear by a start or by rst_n reaches the copies only after the synchronized done has fallen"
 
 [[crossing]]
 scheme = "other"
