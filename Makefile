@@ -22,7 +22,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 SDC_HELPER_DIR ?= /opt/signoff
 
 .PHONY: all synth floorplan pdn scan place timing groute check picture ci-flow FORCE
-.PHONY: cts cts-timing spares grt decap route route-timing eco final gds views check-layout
+.PHONY: cts cts-timing spares grt decap route route-timing clock-balance eco final gds views check-layout
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -39,6 +39,7 @@ grt: $(BUILD)/5_grt.odb
 decap: $(BUILD)/5_decap.odb
 route: $(BUILD)/5_route.odb
 route-timing: $(BUILD)/5_route_timing.rpt
+clock-balance: $(BUILD)/5_clock.odb
 eco: $(BUILD)/6_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
@@ -110,7 +111,9 @@ $(BUILD)/5_route.inputs: $(BUILD)/5_decap.odb $(SDC_FILES) flow/route_detail.tcl
 	$(checksum)
 $(BUILD)/5_route_timing.inputs: $(BUILD)/5_route.odb $(SDC_FILES) flow/timing.tcl flow/settings.tcl FORCE
 	$(checksum)
-$(BUILD)/6_eco.inputs: $(BUILD)/5_route.odb $(SDC_FILES) flow/eco.tcl flow/row_fill.tcl flow/settings.tcl FORCE
+$(BUILD)/5_clock.inputs: $(BUILD)/5_route.odb $(SDC_FILES) flow/clock_balance.tcl flow/row_fill.tcl flow/settings.tcl FORCE
+	$(checksum)
+$(BUILD)/6_eco.inputs: $(BUILD)/5_clock.odb $(SDC_FILES) flow/eco.tcl flow/row_fill.tcl flow/settings.tcl FORCE
 	$(checksum)
 $(BUILD)/6_final.inputs: $(BUILD)/6_eco.odb flow/final.tcl flow/settings.tcl FORCE
 	$(checksum)

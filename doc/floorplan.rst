@@ -565,6 +565,10 @@ here).
      - ``route_detail.tcl``
      - ``5_route.odb``, ``5_route.def``, ``5_route.spef``
      - 55
+   * - ``clock-balance``
+     - ``clock_balance.tcl``
+     - ``5_clock.odb``, ``5_clock.spef``
+     - 45 (run 017)
    * - ``eco``
      - ``eco.tcl``
      - ``6_eco.odb``
@@ -601,13 +605,19 @@ trees, so in scan shift ``tck`` reaches every flop through the same tree as
 An SRAM's clock-to-output takes most of the period, so its clock must not
 reach it later than its read-data registers. The SRAMs' clock pins are
 taken off the clock before the tree is built. Afterwards each macro gets a
-``buf_8`` of its own at its clock pins, in its read-data fence. The
-read-data registers load through the wrapper's read clock gate, while the
-macro takes the wrapper's clock ahead of that gate, so the buffer is driven
-from the net at the gate's clock input (the gate with the most registers,
-where a wrapper has two), or from a buffer level above it where that net
-has no room under the fanout limit. The walk up the tree passes only
-through buffers. The stage stops with an error if any macro's clock arrives
+``buf_8`` of its own for its clock pins. The read-data registers load
+through the wrapper's read clock gate, while the macro takes the wrapper's
+clock ahead of that gate, so the buffer is driven from the net at the
+gate's clock input (the gate with the most registers, where a wrapper has
+two), or from a buffer level above it where that net has no room under the
+fanout limit. The walk up the tree passes only through buffers. The buffer
+stands beside the pin of that net nearest the macro's clock pins and
+drives the rest of the way. Placed at the macro's pin edge, as up to
+release 1.3, its input wire ran up to 700 um from a tap a few levels up
+the tree, loaded that net and made every register below it up to 90 ps
+late: on release 1.4's placement the latest register came at 2.716 ns on
+placement estimates with the buffers at the macros and at 2.638 ns with
+them at their taps. The stage stops with an error if any macro's clock arrives
 later than its earliest read-data register, and ``build/spello/5_cts.rpt``
 lists both arrivals for every macro. After the tree each macro's clock
 arrives about 0.5 to 0.6 ns before its read-data registers at the slow
@@ -671,6 +681,13 @@ tree are in the run records.
   gates stay where the placer puts them.
 - *SRAM clock pins.* Their place in the tree is set by the rule below: a
   macro is clocked from the net ahead of its read clock gate.
+- *Leaf cluster span.* The switching of the leaf nets, which the ``buf_2``
+  leaves drive, is about half of the clock network's power. A leaf cluster
+  spans at most 150 um (``clock_cluster_diameter``), so that a leaf drives
+  a short net: on release 1.4's placement the router's power estimate of
+  the tree at the typical corner fell from 16.4 to 16.0 mW, and sign-off's
+  clock network power from 22.77 mW (release 1.3) to 21.44 mW on a routed
+  trial without the clock balance below (run 017's trials).
 - *Wire model.* The builder's estimates did not follow a clock wire model
   taken from run 009's routed clock nets (63% of their 636 mm on Metal4 and
   Metal5, about 1.1 ohm/um against the estimate's 2.5 ohm/um): the tree came
@@ -694,6 +711,43 @@ each with a slow and a fast scene, so that setup and hold repair see scan
 shift and memory BIST too. Setup is repaired first, then hold with a margin
 of 0.1 ns, which the SRAMs' inputs need at the fast corner, and the cells
 are legalized again.
+
+Clock balance on the routes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The routed tree is balanced again on its extraction, because the builder's
+estimate of the wires is not the router's. On release 1.4's placement the
+registers' ``clk`` arrival spread over 0.39 to 0.43 ns on the extracted
+routes of four trial trees, against 0.17 to 0.19 ns on the builder's
+estimates, with whole subtrees of the extractor and the lanes up to 0.2 ns
+early. The stage after detailed routing (``flow/clock_balance.tcl``) reads
+the route stage's slow-corner extraction and works on the ``clk`` tree
+below the clock mux, in this order:
+
+- *Late registers.* For every register later than ``clock_latest``
+  (2.60 ns), the lowest buffer above it that brings it earlier gets one
+  size larger at a time. A size is kept only if the latest register below
+  that buffer's driver comes at least 2 ps earlier, since a larger cell
+  loads its driver more.
+- *Power.* Every buffer larger than ``buf_2``, the largest first, gets one
+  size smaller where its registers stay ``clock_power_margin`` (40 ps)
+  inside the latest arrival and every pin it drives stays within
+  ``clock_slew_limit`` (0.16 ns, the tree's slew aim). Larger buffers draw
+  more internal power for the same load, and the delay this adds lifts the
+  early registers. The macro clock buffers keep their size.
+- *Early subtrees.* A ``buf_2`` goes in ahead of the highest buffer or
+  clock gate whose registers all arrive before the latest less
+  ``clock_spread`` (0.26 ns) and can all take the delay that the earliest
+  of them needs without passing ``clock_latest``. A buffer that overshoots
+  is taken out again and the cell's children are tried instead.
+
+Only the new and resized cells are legalized, decap and fill make room and
+go back, and the touched nets are routed again and extracted as sign-off
+extracts them. A second and third round repeat the first and last steps on
+the new extraction while the latest arrival or the spread is outside its
+limit. The limits stand 21 ps and 18 ps inside the release's figures of
+2.621 ns latest and 0.278 ns spread. The ECO stage then extracts the routes
+again and repairs setup and hold as before.
 
 Spare cells
 ~~~~~~~~~~~

@@ -47,17 +47,20 @@ set tree_options {}
 if {[info exists ::env(CLOCK_TREE_OPTIONS)]} {
   set tree_options $::env(CLOCK_TREE_OPTIONS)
 }
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers \
-  -root_buf $clock_root_buffer {*}$tree_options
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
 
 # MACRO CLOCK BUFFERS
-# Each macro gets a buffer of its own at its clock pins. The read-data
+# Each macro gets a buffer of its own for its clock pins. The read-data
 # registers load through the wrapper's read clock gate, while the macro
 # takes the wrapper's clock ahead of that gate: the buffer is driven from
 # the net at the clock input of the gate with the most registers, or from a
 # buffer level above it where that net has no room under the fanout limit. The walk passes only through
 # buffers, so the tap stays on the same branch as the wrapper's own clock.
-# The buffer joins the registers' fence.
+# The buffer stands beside the pin of that net nearest the macro's clock
+# pins and drives the rest of the way itself. Placed at the macro, its wire
+# from a tap a few levels up loaded the tree's upper nets and made their
+# registers up to 90 ps late.
 proc read_registers {inst} {
   set registers {}
   foreach iterm [$inst getITerms] {
@@ -129,19 +132,24 @@ foreach pair $macro_clocks {
     }
     set net [[$driver findITerm A] getNet]
   }
-set x 0
+  set x 0
   set y 0
   foreach iterm $pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set x [expr {$x + $pin_x / [llength $pins]}]
     set y [expr {$y + $pin_y / [llength $pins]}]
   }
-  set box [$inst getBBox]
-  set y [expr {[$inst getOrient] eq "MX" ? [$box yMax] : [$box yMin] - [$buffer_master getHeight]}]
+  set nearest {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $tap_x $tap_y]
+    }
+  }
   set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$macro_index"]
-  $buffer setLocation [expr {round($x)}] $y
+  $buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
   $buffer setPlacementStatus PLACED
-  [$block findGroup "read_data.[$inst getName]"] addInst $buffer
   [$buffer findITerm A] connect $net
   set clock_net [odb::dbNet_create $block "macro_clock_$macro_index"]
   $clock_net setSigType CLOCK

@@ -190,13 +190,24 @@ set reset_buffer_cell sg13g2_buf_4
 set tie_cells sg13g2_tie*
 
 # CLOCK TREE
-# The Liberty fanout limit of 8 holds on the clock nets too.
+# The Liberty fanout limit of 8 holds on the clock nets too. A leaf cluster
+# spans at most 150 um, so that leaves drive short nets from small buffers.
 set clock_cluster_size 8
+set clock_cluster_diameter 150.0
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set macro_clock_buffer sg13g2_buf_8
 set hold_margin 0.1                     ;# the SRAMs' hold at the fast corner
+
+# CLOCK BALANCE ON THE ROUTES
+# Limits on the registers' clk arrival at the slow corner after routing,
+# with margins under the figures that the layout is held to.
+set clock_latest 2.60
+set clock_spread 0.26
+set clock_delay_cell sg13g2_buf_2
+set clock_slew_limit 0.16             ;# the tree's slew aim at the registers
+set clock_power_margin 0.04           ;# room that smaller buffers leave under the latest arrival
 
 # SPARE CELLS
 # Groups of spare cells are spread so that every flop has one within reach.
