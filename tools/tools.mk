@@ -253,7 +253,7 @@ $(BUILD)/4_spares.odb: $(BUILD)/4_spares.inputs
 # aim at the register clock pins is 0.16 ns at the slow corner, in place of
 # the 92.5 ps that it takes from the libraries (doc/floorplan.rst, Clock
 # trees).
-CLOCK_TREE_OPTIONS := -max_skew 0.2 -max_slew 0.16
+CLOCK_TREE_OPTIONS := -max_skew 0.2 -max_slew 0.15
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.inputs
 	$(PNR_ENV) INPUT=$(BUILD)/4_spares.odb OUTPUT=$@ REPORT=$(BUILD)/5_cts.rpt CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)" \
 	  $(PNR) $(PNR_FLAGS) -log $(BUILD)/5_cts.log flow/clock_tree.tcl > /dev/null
@@ -303,9 +303,17 @@ $(BUILD)/5_route_timing.rpt: $(BUILD)/5_route_timing.inputs
 	cat $(foreach mode,$(MODES),$(BUILD)/5_route_timing_$(mode).rpt) > $@
 	grep -v '^  ' $@
 
+# CLOCK BALANCE ON THE ROUTES
+$(BUILD)/5_clock.odb: $(BUILD)/5_clock.inputs
+	$(PNR_ENV) INPUT=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route_slow.spef SPEF_OUT=$(BUILD)/5_clock.spef \
+	  OUTPUT=$@ REPORT=$(BUILD)/5_clock.rpt \
+	  DRC=$(BUILD)/5_clock_drc.rpt ROUTE_OPTIONS="$(ROUTE_OPTIONS)" \
+	  $(PNR) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/5_clock.log flow/clock_balance.tcl > /dev/null
+	cat $(BUILD)/5_clock.rpt
+
 # ECO AND FINAL DATABASE
 $(BUILD)/6_eco.odb: $(BUILD)/6_eco.inputs
-	$(PNR_ENV) INPUT=$(BUILD)/5_route.odb OUTPUT=$@ REPORT=$(BUILD)/6_eco.rpt DRC=$(BUILD)/6_eco_drc.rpt \
+	$(PNR_ENV) INPUT=$(BUILD)/5_clock.odb OUTPUT=$@ REPORT=$(BUILD)/6_eco.rpt DRC=$(BUILD)/6_eco_drc.rpt \
 	  SPEF=$(BUILD)/6_eco.spef ROUTE_OPTIONS="$(ROUTE_OPTIONS)" \
 	  $(PNR) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/6_eco.log flow/eco.tcl > /dev/null
 	cat $(BUILD)/6_eco.rpt
