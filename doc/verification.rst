@@ -167,6 +167,39 @@ bench is run at 12 lanes only, because sign-off sets no parameter of it, and
 the BIST start's arrival in clk is estimated from the tck and clk periods
 (one arrival a sweep offset, about 1.4 to 5.5 cycles after the pair).
 
+The checks of release 1.4 are:
+
+- ``bist``: frames of the ``forwarding`` case (64 x 12, one candidate) at a
+  read latency of 2, with ``CTRL.enable`` cleared just after their
+  ``pix_sof`` pair. A calibration frame gives the clk cycle of the list's
+  first AR burst (1,165 cycles after ``pix_sof``, 78 after the last pair),
+  and 50 later frames are placed against the tck grid so that a BIST start
+  reaches clk one cycle later each time, from 39 cycles before that burst
+  to 10 after it. Every start must read ``b0000002`` (refused), every
+  burst must come at the calibrated cycle and every candidate must be
+  sent. The case's candidate ends on an SLVERR at its first beat, so the
+  check rests on the capture word and the candidate's error header, and
+  the start's arrival in clk is estimated from the tck and clk periods.
+- ``reset_core``: after each of 24 passing BIST runs, ``rst_n`` alone,
+  held for its 200 ns minimum, falls 1/8 to 24/8 tck before the tck rise
+  that takes Capture-DR of a scan without an update. The capture must read
+  ``b0000005`` or ``b0000000``, the next scan ``b0000000``, and both
+  outcomes must occur over the offsets.
+
+On release 1.3's RTL exactly these two runs fail, and the other ten pass:
+
+.. code-block:: text
+
+   bist:       BIST start -14 clk cycles from the first AR burst of a list: capture b0000005,
+               expected b0000002
+   reset_core: capture with rst_n falling 1/8 tck before Capture-DR: capture b0000001,
+               expected b0000005 or b0000000
+
+On the patched RTL every start in the sweep is refused, and 16 of the 24
+captures read the result and 8 the cleared word. The default watchdog is
+400,000 cycles, which ``reset_core`` uses to 79%, and the twelve runs take
+26 s of simulation together, against 22 s before.
+
 Results
 -------
 
