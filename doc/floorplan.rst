@@ -528,6 +528,14 @@ and clock leaves. A half-density region raised to twice the pin halo moved
 the crowding up the gap and gave 88 edges on a scratch build, so the
 region stays as it is. Detailed routing again ends with no violation.
 
+Release 1.4's placement (run 017) leaves that gap clear. Its 3 edges lie
+at the corners of WB1 and WB2 where the AXI channel opens under the north
+row (x = 1,584 to 1,735 um, y = 1,814 to 1,886 um), each one track over,
+on Metal1 and Metal3. With the macro clock buffers at the macros the same
+placement had 6 to 7 edges there and above the EPL; a half-density region
+at the channel's mouth gave 3 to 4 edges on a scratch build but later
+clock trees, and was not kept.
+
 Clock trees to GDS
 ------------------
 

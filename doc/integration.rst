@@ -42,8 +42,8 @@ Test
   final netlist.
 - ``test_mode`` and ``scan_en`` are low in functional operation. In scan test
   ``test_mode`` is held high for the whole test and every flop runs on
-  ``tck``. There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``, each
-  of 1,219 flops (run 016); chains that cross from one clock domain to
+  ``tck``. There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``, of
+  1,214 to 1,221 flops (run 017); chains that cross from one clock domain to
   another do so through a lockup latch. The spare flops are on no chain.
 
 Outline, supplies and keep-outs
@@ -62,17 +62,17 @@ Outline, supplies and keep-outs
   and 580.08, 1,700.08 and 2,780.08 um (VSS). These twelve points are the
   sources of the block's IR drop and current-density figures; other taps
   are not covered by them.
-- Power: 132.5 mW at the typical corner on the workload (run 016, see the README).
+- Power: 130.4 mW at the typical corner on the workload (run 017, see the README).
 
 Spare cells
 -----------
 
-There are 112 spare groups, each of 11 cells: one each of ``sdfrbpq_1``,
+There are 111 spare groups, each of 11 cells: one each of ``sdfrbpq_1``,
 ``nand2_2``, ``nor2_2``, ``inv_4``, ``mux2_2``, ``buf_4``, ``a21oi_2`` and
 ``xor2_1``, and the set begun again, with ``tielo`` cells holding their
-inputs low (at most 8 inputs a tie). They make 1.47% of the final cell
-area (1.54% of the cell area when they are placed, before the clock trees
-and repair), and every flop has a group within 189.4 um (run 016). The groups sit on a grid
+inputs low (at most 8 inputs a tie). They make 1.46% of the final cell
+area (1.52% of the cell area when they are placed, before the clock trees
+and repair), and every flop has a group within 180.8 um (run 017). The groups sit on a grid
 of about 250 um, with extra groups where a flop was out of reach. Each
 spare flop is clocked from the ungated clock of the nearest flop; its other
 inputs, reset included, are tied low like every other spare input. The cells are named ``spare_<group>_<index>`` and
@@ -193,7 +193,7 @@ The chip netlist holds the block as ``u_spello``, a flop driving
 ``pix_ready`` and a tie cell on ``test_mode`` and ``scan_en``. The block is
 placed FIRM with 100 um of margin and each cell 20 um outside the pin it
 serves. Clocks are ideal, so OpenROAD takes the model's clock tree path arcs
-(1.63 to 2.44 ns on ``clk`` at the slow corner and zero input slew, run 016)
+(1.52 to 2.42 ns on ``clk`` at the slow corner and zero input slew, run 017)
 as the
 insertion delay that the chip's tree must match at the block.
 
@@ -215,8 +215,10 @@ the 5% late derate would move the ``clk`` clock-to-out figures (about
 3.9 ns) by some 190 ps, and a model of another corner moves every figure by
 far more, so both fail. The tolerance must also cover the difference
 between two timers, because the router's timer writes the model and
-OpenROAD reads it. On run 016's views all 565 figures agree within 4.2 ps
-at the slow corner, 1.7 ps at the typical and 8.2 ps at the fast one.
+OpenROAD reads it. On run 017's views all 565 figures agree within 34.8 ps
+at the slow corner, 20.2 ps at the typical and 14.8 ps at the fast one, the
+worst each time at ``tdr_update`` hold (run 016's views: 4.2, 1.7 and
+8.2 ps). Why that figure grew was not examined.
 
 Two properties of the model matter to the chip's constraints:
 
@@ -238,37 +240,37 @@ of no LEF pin, both naming ``reg_irq``, and the target passes only then.
 Results
 ~~~~~~~
 
-.. list-table:: Read-in of run 016's views at the slow, typical and fast corners
+.. list-table:: Read-in of run 017's views at the slow, typical and fast corners
    :header-rows: 1
 
    * - Part
      - Result
    * - LEF
      - 3327.84 x 2090.34 um at 0 0, equal to the routed DIEAREA. 341 signal
-       pins, shapes 169 on Metal2, 88 on Metal3 and 84 on Metal4.
+       pins, shapes 176 on Metal2, 88 on Metal3 and 77 on Metal4.
        Obstructions cover the whole outline on Metal1 to TopMetal1. 82 VDD
        and 83 VSS straps cross the block on TopMetal1 at a 40 um pitch.
    * - chip, slow
-     - links and places, with setup slack 6.183, 6.873 and 3.869 ns and
-       hold slack 1.585, 1.140 and 4.220 ns through ``pix_data[0]``,
+     - links and places, with setup slack 6.249, 6.656 and 4.594 ns and
+       hold slack 1.594, 1.365 and 3.548 ns through ``pix_data[0]``,
        ``plate_data[0]`` and ``pix_ready``
    * - chip, typical
-     - setup 6.662, 7.142 and 4.581 ns, hold 0.981, 0.658 and 3.257 ns
+     - setup 6.661, 7.052 and 4.982 ns, hold 0.998, 0.723 and 2.855 ns
    * - chip, fast
-     - setup 6.927, 7.288 and 4.964 ns, hold 0.639, 0.389 and 2.737 ns
+     - setup 6.896, 7.261 and 5.211 ns, hold 0.670, 0.395 and 2.488 ns
    * - netlist
-     - 112,015 instances and 341 ports, 111,995 of 111,995 nets annotated
+     - 112,845 instances and 341 ports, 112,837 of 112,837 nets annotated
        from each corner's SPEF
    * - model
-     - 565 slacks compared at each corner; worst delta -4.2 ps (slow,
-       ``plate_data[43]`` setup), 1.7 ps (typical, ``pix_sof`` hold) and
-       -8.2 ps (fast, ``axi_araddr[0]`` setup)
+     - 565 slacks compared at each corner; worst delta -34.8 ps (slow),
+       -20.2 ps (typical) and -14.8 ps (fast), each at ``tdr_update`` hold,
+       against the tolerance of 40 ps
    * - GDS
      - one top cell ``spello``, bounding box and boundary equal to the LEF
-       outline, 343 labels, one for every LEF pin, each on its pin
+       outline, a label on every one of the 341 signal pins
    * - run time
-     - 196 s for the three corners side by side (133 to 150 s each in the
-       block session), within ``make signoff`` of run 016
+     - 132 s for the three corners side by side (93 to 100 s each in the
+       block session), within ``make signoff`` of run 017
 
 The three SDC views are not read by the read-in; the chip session applies
 its own constraints and ``ports.sdc``.

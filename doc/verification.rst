@@ -214,54 +214,57 @@ Each figure names the commit it was run on.
    * - Sign-off bench (Verilator), 12 runs of the patched bench on the
        patched RTL
      - pass; ``candidate_cycles`` 12,154, ``pixel_stall_cycles`` 0
-     - run 016 (``ea146d5``)
+     - run 017 (``1a4d73e``)
    * - Sign-off mutants, draw 1
-     - pass, 27 of 30 caught, 20 of 20 in control logic; 2 more proved
-       equivalent in run 005
-     - run 016
+     - pass, 27 of 30 caught, 20 of 20 in control logic (3 more proved
+       equivalent)
+     - run 017
    * - Sign-off mutants, draw 2 (``--seed 2``)
      - pass, 26 of 30 caught, 17 of 20 in control logic
      - ``4f5d3cc`` with the tests of the ``forwarding`` case and the
        stronger ``bist`` and ``reset_reg`` runs
    * - Sign-off coverage
-     - pass, 98.7% of lines (2,367 of 2,398), 97.5% of branches (884 of 907)
-     - run 016
+     - pass, 98.7% of lines (2,374 of 2,405), 97.5% of branches (887 of 910)
+     - run 017
    * - Sign-off gate simulation, synthesized and final netlists
      - pass, 24 of 24 items
-     - run 016
+     - run 017
    * - Sign-off structure and crossings, final netlist
-     - pass (7 of 7 and 13 of 13 items; the BIST results as qualified data,
-       25 crossings)
-     - run 016
+     - pass (7 of 7 and 13 of 13 items; the BIST results as qualified data
+       into their ``tck`` copies, 25 crossings)
+     - run 017
    * - Sign-off equivalence (synthesized against final netlist) and RTL
        against the final netlist
-     - pass; 663 of 64,253 compare points of the RTL comparison rest on 64 random runs of 20,000 cycles, not on a proof
-     - run 016
+     - pass; 674 of 19,756 registers' next states in the RTL comparison rest on 64 random runs of 20,000 cycles, not on a proof
+     - run 017
    * - Equivalence proof of the routed netlist by the equivalence checker (see ``tools/``) (``make equiv``, also in CI)
      - EQUIVALENT, 6,018 of 6,018 compare points
-     - run 016
+     - run 017
    * - Unit benches of the frozen units (``make unit-tests``)
      - 10 of 10 pass
-     - CI rehearsal of ``ce661e8``
+     - CI rehearsal of ``1a4d73e``
    * - Scan shift simulation (``make scan-sim``)
      - all 16 chains shift with their exact length and order, placed and
        final netlists
-     - run 016
+     - run 017
    * - Reset X check (``make xsim``, ``make xsim-netlist``)
      - 14 control outputs known for 600 cycles after reset, RTL and netlist
-     - run 016
+     - run 017
    * - Supply current density (``scripts/check_current.py``)
-     - passes on every layer and via: Metal1 0.90 of the allowed density, Metal5 0.94, TopVia1 0.69, TopMetal1 0.51
-     - run 016
+     - passes on every layer and via: Metal1 0.87 of the allowed density, Metal5 0.91, TopVia1 0.67, TopMetal1 0.49
+     - run 017
    * - Memory BIST on the final netlist (``make bist-sim``, ``make bist-faults``)
      - 24 of 24 macros pass; 5 of 5 planted faults reported as their macro alone
-     - run 016
+     - run 017
    * - Integrator's read-in of the views (``make integrator``)
      - pass at the slow, typical and fast corners; fails on its damaged LEF
-     - run 016
+     - run 017
    * - Well gap at the SRAMs (``scripts/check_well_gap.py``)
-     - pass, closest cells a clock buffer, a decap and a fill cell at 2.275 um
-     - run 016
+     - pass, closest cells a decap and a fill cell at 2.275 um
+     - run 017
+   * - Release 1.4's checks on release 1.3's RTL
+     - fail: ``bist`` and ``reset_core``; the other ten runs pass
+     - ``f411616``
    * - Release 1.3's checks on release 1.2's RTL
      - fail: ``registers``, ``axi`` and ``bist``; the other nine runs pass
      - ``ea146d5``

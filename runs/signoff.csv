@@ -3,19 +3,19 @@ spello,bench_candidate_cycles,12154
 spello,bench_pixel_stall_cycles,0
 spello,bench_power_end_ns,231402
 spello,bench_power_start_ns,173636
-spello,cell_area_um2,2.12021e+06
+spello,cell_area_um2,2.11603e+06
 spello,core_area_um2,6.83916e+06
 spello,die_area_um2,6.95632e+06
-spello,excepted_endpoints,594
+spello,excepted_endpoints,596
 spello,exceptions,17
-spello,hold_slack_ns,0.062804
+spello,hold_slack_ns,0.042237
 spello,max_delays_ns,37.692
 spello,period_ns,7.692
-spello,power_mw,132.508
-spello,setup_slack_ns,0.53446
-spello,synth_cells,86837
-spello,timed_endpoints,153079
-spello,wire_length_um,7.15865e+06
+spello,power_mw,130.411
+spello,setup_slack_ns,0.479755
+spello,synth_cells,87040
+spello,timed_endpoints,153329
+spello,wire_length_um,7.18925e+06
 spello_eco,bench_candidate_cycles,12154
 spello_eco,bench_pixel_stall_cycles,0
 spello_eco,bench_power_end_ns,231402
