@@ -179,3 +179,13 @@ otherwise.
      - 0 router violations, 0 kit DRC markers
      - die 6.956
      - 016_release_1_3.rst
+   * - 017
+     - ``1a4d73e`` (RTL ``4f5d3cc`` with ``eco/rtl.patch`` of ``6d35464``; release 1.4)
+     - new layout of the patched RTL on release 1.1's core, with 150 um leaf clusters, macro clock buffers at their taps and the clock balance stage; ``make signoff`` from a clean checkout SIGNOFF PASS (31 checks), every own check passes, exit 0; release run on its build SIGNOFF PASS (32 checks, record 19 of 19); release 1.4
+     - sign-off +0.480 (+0.289 on the ECO stage's extraction, which added no cell)
+     - 0
+     - sign-off +0.042
+     - 3 edges (Metal1 1, Metal3 2), at the AXI channel's corners
+     - 0 router violations, 0 kit DRC markers
+     - die 6.956
+     - 017_release_1_4.rst

@@ -8,94 +8,95 @@ sends a 192 x 48 rectified plate on a 64-bit valid/ready stream. It is one
 flat block, `spello`, in IHP SG13G2 at 130 MHz at the slow corner, with 24
 SRAM macros.
 
-This is **release 1.3**: release 1.2's RTL with three fixes, laid out anew.
-A `pix_sof` pair accepted as `CTRL.enable` falls now starts its frame, no
-burst is requested later than two cycles after the first error beat, and the
-BIST capture word reads no earlier result after a new start. It is
-**signed off** by run 016: one `make signoff` from a clean checkout of
-`ea146d5` gave **SIGNOFF PASS** (31 checks) with every own check
-passing, exit 0, and the release run on that build gives SIGNOFF PASS
-(32 checks, record 19 of 19). The hand-off views come from
-sign-off's extraction. Setup slack is +0.534 ns. The power target (132.5
-mW against 131.0), two clock targets (register latency 2.626 ns against 2.2,
-register skew 0.278 ns against 0.200) and the flow's rule of no
-global-route overflow (40 edges) are missed and listed in `signoff/pending`.
+This is **release 1.4**: release 1.3's RTL with two more fixes, laid out
+anew. A BIST start that reaches `clk` while a frame's list is being handed
+to the candidate path is now refused, and a capture of the BIST result as
+`rst_n` clears it reads the whole result or the cleared word. The layout
+balances the `clk` tree again on its routes and meets release 1.2's power
+target. It is **signed off** by run 017: one `make signoff` from a clean
+checkout of `1a4d73e` gave **SIGNOFF PASS** (31 checks) with every
+own check passing, exit 0, and the release run on that build gives SIGNOFF PASS (32 checks, record 19 of 19). The hand-off views come from
+sign-off's extraction. Setup slack is +0.480 ns and power 130.4 mW. Two
+clock targets of release 1.1 (register latency 2.599 ns against 2.2,
+register skew 0.257 ns against 0.200) and the flow's rule of no
+global-route overflow (3 edges) are missed and listed in `signoff/pending`.
 RTL freeze is declared at `4f5d3cc`, and the RTL changes since are the
 patches in `eco/`.
 
-![Routed design, Metal4 and Metal5 signal routes, run 016](runs/016_routed.png)
+![Routed design, Metal4 and Metal5 signal routes, run 017](runs/017_routed.png)
 
 ## Targets and results
 
-The figures are from run 016: `make signoff` from a clean checkout of
-`ea146d5` and the release run on its build
-(`runs/016_release_1_3.rst`), whose final DEF is byte for byte that of the
-build the figures were first read on. Run records are in `runs/`.
+The figures are from run 017: `make signoff` from a clean checkout of
+`1a4d73e` and the release run on its build (`runs/017_release_1_4.rst`), whose final DEF is
+byte for byte that of the trial build the layout was chosen on. Run records
+are in `runs/`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS from one clean `make signoff`; the release run passes on its build | SIGNOFF PASS (31 checks), `make signoff` exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | run 016 |
-| Release 1.3's fixes | each new bench check fails on release 1.2's RTL and passes on the patched RTL | `registers`, `axi` and `bist` fail on release 1.2's RTL, all 12 runs pass on release 1.3's | `ea146d5` |
-| Core clock, slow corner | 7.692 ns; setup at least +0.150 ns, func and mbist | sign-off setup slack +0.534 ns in func and mbist (release 1.1: +0.177) | run 016 |
-| Hold, fast corner | positive | +0.063 ns (release 1.1: +0.076) | run 016 |
-| Power (workload, typical) | at most 131.0 mW | **132.5 mW** (clock 22.8, macros 40.6, leakage 0.12); release 1.1's layout gave 130.5; listed in `signoff/pending` | run 016 |
-| Equivalence | final netlist equal to the patched RTL | sign-off equiv and rtl pass; the equivalence checker (see `tools/`) proves it, 6,018 of 6,018 compare points | run 016 |
-| Gate-level simulation | every run of the patched bench; BIST of 24 macros and 5 planted faults; scan shift on 16 chains | 24 of 24 items (synthesized and final netlists); 24 of 24 macros, 5 of 5 faults alone; 16 of 16 chains | run 016 |
-| Hand-off views | models from sign-off's extraction; read-in at three corners | pass at slow, typical and fast; model within 4.2, 1.7 and 8.2 ps of the block; outline kept from release 1.1 | run 016 |
-| Scan shift clock | 50 ns | sign-off setup slack +19.7 ns | run 016 |
-| `clk` register skew | at most 0.200 ns | **0.278 ns** by the clock report on the ECO stage's SPEF; listed in `signoff/pending` | run 016 |
-| `clk` register latency | at most 2.2 ns | **2.626 ns** latest by the clock report on the ECO stage's SPEF; listed in `signoff/pending` | run 016 |
-| Clock network power | at most 22.8 mW | 22.77 mW (20.88 in release 1.1), 3,756 clock buffers against 3,480 | run 016 |
-| Candidate cycles (workload) | at most 12,800 (specification, 12 lanes) | 12,154 | sign-off bench, run 016 |
-| Pixel stall cycles (workload) | 0 | 0 | sign-off bench, run 016 |
-| Outline | die at most 6,960,000 um2 (specification, at RTL freeze), about 1.6:1 | 6,956,317 um2 (3,327.84 x 2,090.34 um, release 1.1's), 1.59:1 | run 016 |
-| Utilization | 62% | 62.0% at the floorplan | run 016 |
-| Cells | planned about 87,000 at 12 lanes (an estimate; the requirements' 105,000 and 22 macros are at 10 lanes), ceiling 210,000 | 86,837 synthesized (sign-off's count; 86,764 in release 1.2's patched RTL), 24 macros | run 016 |
-| Global route | no overflow | **40 edges** after the clock trees (Metal2 24, Metal4 16), all in the gap between ACC3 and ACC4; listed in `signoff/pending` | run 016 |
-| Routing, antennas | no violation | 0 router violations, 0 unrouted nets, 0 antenna violations; sign-off routing and antenna pass | run 016 |
-| Read-data registers | at their DOUT pins, within 30 um | 1,088, farthest 11.3 um | floorplan check, run 016 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | sign-off electrical passes (28 of 28) | run 016 |
-| Clock slew and port skew | sign-off limits | sign-off clocks passes (27 of 27) | run 016 |
-| Spares | at least 1.40% of the cell area, every flop within 200 um of a group | 1.47%, farthest flop 189.4 um; 112 groups, none taken | run 016 |
-| Decap | at least 60% of empty sites | 91.7% | run 016 |
-| Fill | density rules on every layer | every layer in range (own check), sign-off DRC passes | run 016 |
-| NWell gap at the SRAMs | 1.8 um (NW.b1) | passes (own check); sign-off DRC no marker | run 016 |
-| Static IR drop | 1.6% at the workload's power | 0.66% (7.9 mV) | run 016 |
-| Supply current density | 70% of the DC limit at 1.25 times the workload's current | passes on every layer and via: Metal1 0.90 of the allowed density, Metal5 0.94, TopVia1 0.69, TopMetal1 0.51 (own check) | run 016 |
-| Coverage | 90% of lines and branches, patched RTL and bench | 98.7% of lines, 97.5% of branches | run 016 |
-| Mutants | 26 of 30, 14 of 20 in control, patched RTL and bench | 27 of 30, 20 of 20 in control | run 016 |
-| LVS | no waiver | pass (14 of 14 items) | run 016 |
-| DRC | no waiver | pass, 0 markers (590 rules and density; the kit's extra rules not run, the SRAMs black boxes) | run 016 |
+| Sign-off verdict | SIGNOFF PASS from one clean `make signoff`; the release run passes on its build | SIGNOFF PASS (31 checks), `make signoff` exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | run 017 |
+| Release 1.4's fixes | each new bench check fails on release 1.3's RTL and passes on the patched RTL | `bist` and `reset_core` fail on release 1.3's RTL, all 12 runs pass on release 1.4's | `f411616` |
+| Core clock, slow corner | 7.692 ns; setup at least +0.150 ns, func and mbist | sign-off setup slack +0.480 ns in func and mbist (release 1.3: +0.534) | run 017 |
+| Hold, fast corner | positive | +0.042 ns (release 1.3: +0.063) | run 017 |
+| Power (workload, typical) | at most 131.0 mW | 130.4 mW (clock 20.7, macros 40.6, leakage 0.12); release 1.3 gave 132.5 | run 017 |
+| Equivalence | final netlist equal to the patched RTL | sign-off equiv and rtl pass; the equivalence checker (see `tools/`) proves it, 6,018 of 6,018 compare points | run 017 |
+| Gate-level simulation | every run of the patched bench; BIST of 24 macros and 5 planted faults; scan shift on 16 chains | 24 of 24 items (synthesized and final netlists); 24 of 24 macros, 5 of 5 faults alone; 16 of 16 chains | run 017 |
+| Hand-off views | models from sign-off's extraction; read-in at three corners | pass at slow, typical and fast; model within 34.8, 20.2 and 14.8 ps of the block (tolerance 40); outline kept from release 1.1 | run 017 |
+| Scan shift clock | 50 ns | sign-off setup slack +21.6 ns | run 017 |
+| `clk` register skew | at most 0.200 ns; no worse than release 1.3's 0.278 | **0.257 ns** by the clock report on the ECO stage's SPEF; listed in `signoff/pending` | run 017 |
+| `clk` register latency | at most 2.2 ns; no worse than release 1.2's 2.621 | **2.599 ns** latest by the clock report on the ECO stage's SPEF; listed in `signoff/pending` | run 017 |
+| Clock network power | at most 22.8 mW | 20.68 mW (22.77 in release 1.3, 20.88 in release 1.1) | run 017 |
+| Candidate cycles (workload) | at most 12,800 (specification, 12 lanes) | 12,154 | sign-off bench, run 017 |
+| Pixel stall cycles (workload) | 0 | 0 | sign-off bench, run 017 |
+| Outline | die at most 6,960,000 um2 (specification, at RTL freeze), about 1.6:1 | 6,956,317 um2 (3,327.84 x 2,090.34 um, release 1.1's), 1.59:1 | run 017 |
+| Utilization | 62% | 62.0% at the floorplan | run 017 |
+| Cells | planned about 87,000 at 12 lanes (an estimate; the requirements' 105,000 and 22 macros are at 10 lanes), ceiling 210,000 | 87,040 synthesized (sign-off's count), 24 macros | run 017 |
+| Global route | no overflow; no more than release 1.2's 4 edges | **3 edges** after the clock trees (Metal1 1, Metal3 2), at the corners of WB1 and WB2 by the AXI channel; listed in `signoff/pending` | run 017 |
+| Routing, antennas | no violation | 0 router violations, 0 unrouted nets, 0 antenna violations; sign-off routing and antenna pass | run 017 |
+| Read-data registers | at their DOUT pins, within 30 um | 1,088, farthest 11.3 um | floorplan check, run 017 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | sign-off electrical passes (28 of 28) | run 017 |
+| Clock slew and port skew | sign-off limits | sign-off clocks passes (27 of 27) | run 017 |
+| Spares | at least 1.40% of the cell area, every flop within 200 um of a group | 1.46%, farthest flop 180.8 um; 111 groups, none taken | run 017 |
+| Decap | at least 60% of empty sites | 91.7% | run 017 |
+| Fill | density rules on every layer | every layer in range (own check), sign-off DRC passes | run 017 |
+| NWell gap at the SRAMs | 1.8 um (NW.b1) | passes (own check); sign-off DRC no marker | run 017 |
+| Static IR drop | 1.6% at the workload's power | 0.66% (7.9 mV) | run 017 |
+| Supply current density | 70% of the DC limit at 1.25 times the workload's current | passes on every layer and via: Metal1 0.87 of the allowed density, Metal5 0.91, TopVia1 0.67, TopMetal1 0.49 (own check) | run 017 |
+| Coverage | 90% of lines and branches, patched RTL and bench | 98.7% of lines, 97.5% of branches | run 017 |
+| Mutants | 26 of 30, 14 of 20 in control, patched RTL and bench | 27 of 30, 20 of 20 in control | run 017 |
+| LVS | no waiver | pass (14 of 14 items) | run 017 |
+| DRC | no waiver | pass, 0 markers (the kit's extra rules not run, the SRAMs black boxes) | run 017 |
 
 ## Status
 
-Release 1.3 is signed off (run 016: one `make signoff` from a clean
-checkout of `ea146d5`, SIGNOFF PASS, every own check passing, exit 0;
-release run SIGNOFF PASS (32 checks, record 19 of 19)).
+Release 1.4 is signed off (run 017: one `make signoff` from a clean
+checkout of `1a4d73e`, SIGNOFF PASS, every own check passing, exit
+0; release run SIGNOFF PASS (32 checks, record 19 of 19)).
 
 Closed:
 
-- Release 1.3's fixes: the edge unit takes a `pix_sof` pair by the state
-  in which `pix_ready` was decided and keeps the frame path busy from the
-  handshake, so a BIST start in those cycles is refused; the fetch unit
-  stops issuing at the port handshake of an error beat, and the address
-  slice drops a burst not yet presented; the test data register reads
-  `done`, `refused`, `pass` and the fail bits as 0 from the update of a
-  start until its outcome, and takes `pass` and the fail bits only with the
-  synchronized `done`. Each has a check in the patched bench that fails on
-  release 1.2's RTL, and the specification's RTL-freeze table lists them.
-- The crossing of the BIST results into the capture word is of the
-  qualified scheme, which sign-off verifies against the `done`
-  synchronizer.
-- The specification and interface give `rst_n` a minimum of 200 ns and
-  state the line and frame gaps in idle cycles, the register port's setup
-  in the request cycle, when a BIST start is checked, the result through
-  `trst_n`, the source of `trst_n`, the error latency of the fetch, the
-  row address modulo 2^32, the frame end of a candidate with an error
-  response and the one-row window.
-- Release 1.3's layout: the whole flow from the patched RTL with release
-  1.1's core kept, every register on the 16 scan chains (1,219 flops each),
-  and the views from sign-off's extraction.
+- Release 1.4's fixes: a frame stays in the frame path until its list has
+  been handed to the candidate path (`list_pending` from the labeler's
+  `frame_done` to the handover), so a BIST start in those cycles is
+  refused; the test data register reads `pass` and the fail bits from `tck`
+  copies that hold while the synchronized `done` is high, so a capture as
+  `rst_n` clears the result reads the whole result or the cleared word. Each
+  has a check in the patched bench that fails on release 1.3's RTL, and the
+  specification's RTL-freeze table lists them.
+- The crossing of the BIST results is of the qualified scheme, and its
+  reason describes the `tck` copies; sign-off verifies it against the
+  `done` synchronizer.
+- Release 1.3's fixes (frame start, bursts after an error beat, the capture
+  word after a new start) and release 1.2's plate-sent status bit, each
+  with its checks.
+- Release 1.4's layout: the whole flow from the patched RTL with release
+  1.1's core kept, leaf clusters of at most 150 um, the macro clock buffers
+  at their taps, the `clk` tree balanced again on its routes
+  (`doc/floorplan.rst`, Clock balance on the routes), every register on the
+  16 scan chains (1,214 to 1,221 flops each), and the views from sign-off's
+  extraction. Power (130.4 mW), `clk` register latency (2.599 ns) and
+  global-route overflow (3 edges) are back within release 1.2's figures,
+  and the register skew (0.257 ns) is below release 1.3's.
 - Specification, interface, design review table, integration notes, the
   bit-exact reference model and its cases.
 - Full-size RTL of every unit, 24 macros behind wrappers, `LANES` at 12.
@@ -106,66 +107,71 @@ Closed:
   are patches applied to copies, so the workload behind the power figures
   is fixed.
 - Flow from synthesis to a filled GDS and the hand-off views, with scan,
-  clock trees, spares, decap, an ECO stage and fill. `make signoff` runs
-  every stage, the own checks and simulations, the proof of the final
-  netlist, memory BIST on the final netlist with its planted faults, the
-  integrator's read-in at three corners and the whole sign-off.
+  clock trees, spares, decap, a clock balance stage, an ECO stage and fill.
+  `make signoff` runs every stage, the own checks and simulations, the
+  proof of the final netlist, memory BIST on the final netlist with its
+  planted faults, the integrator's read-in at three corners and the whole
+  sign-off.
 - Timing closure: the ECO stage reads the routes as sign-off extracts them
   (via cuts at the LEF's resistance, each corner at its capacitance); the
   correlation is in `doc/floorplan.rst` (Timing closure).
-- CI runs the test command beside the flow through detailed routing and
-  its ECO stage. It fails on an unrouted net, and on a router violation or a
-  negative slack after the ECO stage that `signoff/pending` does not list;
-  the equivalence checker then proves the final netlist equal to the
-  patched RTL. A clean-clone rehearsal of `589b4ed` (`.ci/run`, empty HOME)
-  passed in 866 s with the flow and the test command side by side on an
-  otherwise idle machine (993 s for `ce661e8` beside run 016's sign-off).
+- CI runs the test command beside the flow through detailed routing, the
+  clock balance and the ECO stage. It fails on an unrouted net, and on a
+  router violation or a negative slack after the ECO stage that
+  `signoff/pending` does not list; the equivalence checker then proves the
+  final netlist equal to the patched RTL. A clean-clone rehearsal of
+  `1a4d73e` (`.ci/run`, empty HOME) passed in 991 s with the flow and the
+  test command side by side, on a machine shared with run 017's sign-off.
 
 Open (standing in `signoff/pending`):
 
-- Power 132.5 mW on the workload at the typical corner against the 131.0
-  mW target (130.5 mW on release 1.1's layout). The clock network takes
-  22.8 mW against 20.9, with 3,756 clock buffers from the tree stage
-  against 3,480, for the same clock tree settings; the macros' 40.6 mW is
-  unchanged. The layout run was not repeated to chase it.
-- `clk` register latency 2.626 ns against the 2.2 ns target (3.076 in
-  release 1.0). The tree builder balances every register to the latest and
-  pads the near ones, and from the port east of the south macro row the
-  floor is about 1.9 ns. A scripted trunk, clock gates moved to their
-  flops, a buffer at the mux and the router's repair of the routed tree
-  each came out later than the tree taken (runs 010 and 011).
-- `clk` register skew 0.278 ns against 0.200 ns (0.388 in release 1.0).
-  The builder's estimates do not follow the routed clock wires, which run
-  mostly on Metal4 and Metal5, so the registers that it padded with wire
-  arrive early once routed (runs 010 and 011).
-- Global route after the clock trees overflows on 40 gcell edges, up to
-  four tracks over the adjusted capacity, all in the gap between ACC3 and
-  ACC4 of the upper lane row, against the flow's rule that detailed routing
-  starts from no overflow (releases 1.0 to 1.2 had 4 edges, two of them in
-  the same gap). Raising the gaps' half-density region moved the crowding
-  up the gap (88 edges on a scratch build). Detailed routing ends with no
-  violation, and sign-off's routing, DRC and LVS pass.
+- `clk` register latency 2.599 ns against the 2.2 ns target of release 1.1
+  (2.621 ns in release 1.1, 2.626 ns in release 1.3). The clock balance
+  stage holds the latest register at 2.60 ns on the routes; from the port
+  east of the south macro row the tree builder's floor is about 1.9 ns,
+  and a scripted trunk, clock gates moved to their flops, a buffer at the
+  mux, the mux at the flops' centre and the router's repair of the routed
+  tree each came out later (runs 010, 011 and 017).
+- `clk` register skew 0.257 ns against 0.200 ns. The builder's estimates do
+  not follow the routed clock wires, and the clock balance stage brings the
+  routed spread from 0.422 to 0.257 ns against its own limit of 0.26 ns; a
+  tighter limit was not tried.
+- Global route after the clock trees overflows on 3 gcell edges, each one
+  track over the adjusted capacity, at the corners of WB1 and WB2 where the
+  AXI channel opens under the north row, against the flow's rule that
+  detailed routing starts from no overflow (4 edges in releases 1.0 to 1.2,
+  40 in release 1.3). Detailed routing ends with no violation, and
+  sign-off's routing, DRC and LVS pass.
 
 Noted and left as they are:
 
 - The top-level bench holds `rst_n` low for 100 ns in its resets, below
   the 200 ns minimum of the specification's reset table. The bench is
-  locked, and the release 1.3 checks do not change it.
-- Sign-off's own `clock_skew_ns` figure reads 0.402 ns on release 1.3
-  (0.257 ns in release 1.1). It is no bar of the configuration, and what
-  it spans was not examined.
-- The new bench checks run at 12 lanes only, because sign-off sets no
-  parameter of the bench, and the BIST start's arrival in `clk` in the
-  frame-start check is estimated from the clock periods.
-- The pins of release 1.3 lie in release 1.1's edge regions on release
-  1.1's outline, but at other places along them (`doc/generated/pins.rst`).
+  locked; release 1.4's check of a capture racing `rst_n` holds it for
+  200 ns.
+- The BIST start check of release 1.4 uses the `forwarding` case, whose
+  one candidate ends on an SLVERR at its first beat, so it rests on the
+  capture word and the candidate's error header, not on plate pixels. The
+  new checks run at 12 lanes only, and the BIST start's arrival in `clk` is
+  estimated from the clock periods in both start checks.
+- The views' timing model agrees with the flat block within 34.8 ps at the
+  slow corner, at `tdr_update` hold, against 4.2 ps for release 1.3's and
+  the tolerance of 40 ps. Why it grew was not examined.
+- The 222 spare flops are clocked by the tree so that an ECO needs no clock
+  wiring; they take 1.19 mW of the workload's power on a trial build of run 017 and
+  are the earliest registers of the routed tree before the clock balance.
+- Sign-off's own `clock_skew_ns` figure reads 0.338 ns on release
+  1.4. It is no bar of the configuration, and what it spans was not
+  examined.
+- The pins lie in release 1.1's edge regions on release 1.1's outline, but
+  at other places along them (`doc/generated/pins.rst`).
 - The kit's extra DRC rules are not run (sign-off turns them off above
   10,000 cells), and the SRAMs are black boxes in DRC and LVS.
 - The top-level bench's `reset_all` run failed with `+seed=2
   +verilator+seed+2` from a random start in releases 1.1 and 1.2 (`reg_irq`
-  high 0.5 ns after `reg_rst_n` falls); it was not run on release 1.3. The
-  runs that sign-off makes, from three random starts and from all ones,
-  pass.
+  high 0.5 ns after `reg_rst_n` falls); it was not run on releases 1.3 and
+  1.4. The runs that sign-off makes, from three random starts and from all
+  ones, pass.
 
 Flat timing across a hierarchy does not apply: the block is one flat level
 with no hardened partition inside it, so sign-off's own timing of that level
@@ -185,6 +191,7 @@ because the layout repeats exactly only at the same count.
 | 1.1 | `6403e8a` (RTL `4f5d3cc`) | run 012: `make signoff` of a clean checkout, then `signoff run --release` on its build | SIGNOFF PASS (31 checks), exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | `clk` tree with a slew aim of 0.16 ns, routed timing extracted and read as sign-off does, views rebuilt |
 | 1.2 | `ae57230` (RTL `4f5d3cc` with `eco/rtl.patch` of `76b80b1`) | run 015: `make signoff` of a clean checkout (both configurations), then `signoff run signoff/spello_eco.toml --release` on its build | release 1.1's configuration SIGNOFF PASS (31 checks), ECO configuration SIGNOFF PASS (32 checks), exit 0; release run SIGNOFF PASS (33 checks, record 19 of 19) | plate-sent status bit and interrupt enable as a metal-only ECO of release 1.1's layout |
 | 1.3 | `ea146d5` (RTL `4f5d3cc` with `eco/rtl.patch` of `8d9eddb`) | run 016: `make signoff` of a clean checkout, then `signoff run --release` on its build | SIGNOFF PASS (31 checks), exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | three RTL fixes (frame start, bursts after an error beat, BIST capture word), laid out anew on release 1.1's outline |
+| 1.4 | `1a4d73e` (RTL `4f5d3cc` with `eco/rtl.patch` of `6d35464`) | run 017: `make signoff` of a clean checkout, then `signoff run --release` on its build | SIGNOFF PASS (31 checks), exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | two RTL fixes (BIST start at a list's handover, BIST capture at `rst_n`), laid out anew with 150 um leaf clusters, macro clock buffers at their taps and the `clk` tree balanced on its routes |
 
 Releases 1.0 and 1.1 stay buildable from their commits by the same recipe,
 and release 1.2 from `ae57230` to `2e33f78`, whose make rules build release
@@ -193,30 +200,43 @@ and release 1.2 from `ae57230` to `2e33f78`, whose make rules build release
 (`flow/plate_sent_eco.tcl`, `scripts/eco_nets.py`, `flow/refill_gds.py`,
 `scripts/route_diff.py`) and its configuration (`signoff/spello_eco.toml`)
 stay in the tree, outside the build and CI; they run at `2e33f78`.
+Release 1.3 is built by `ea146d5`, and from `d61886e` on `make` builds
+release 1.4's layout, with the clock balance stage.
+
+### Release 1.4
+
+Release 1.4 is the design at commit `1a4d73e`; the commits after it change
+only documents and records. Its sign-off is run 017
+(`runs/017_release_1_4.rst`):
+
+- `make signoff THREADS=8 FILL_JOBS=4 SIGNOFF_ARGS="-j 10 --record"` on a
+  clean checkout of `1a4d73e`: SIGNOFF PASS, 31 checks passed, every
+  own check, simulation and proof passed, exit 0, 68 minutes.
+- `signoff run signoff/spello.toml --release -j 10` on the same build:
+  SIGNOFF PASS, 32 checks passed (the record's 19 of 19 items among
+  them), release mode, exit 0, 48 minutes.
+
+Against release 1.3 it mends two faults of the RTL, which add a flag from
+the labeler's frame end to the list's handover and 25 `tck` registers for
+the BIST results, and is laid out anew. The outline is release 1.1's. The
+tree stage takes leaf clusters of at most 150 um and a slew aim of 0.15 ns,
+the macro clock buffers stand at their taps, and a new stage balances the
+routed `clk` tree on its extraction. Met again: power 130.4 mW (at most
+131.0), `clk` register latency 2.599 ns (no worse than 2.621) and
+global-route overflow on 3 edges (no more than 4); register skew 0.257 ns
+(no worse than 0.278). Met as before: setup +0.480 ns (at least +0.150),
+hold +0.042 ns, clock power 20.68 mW (at most 22.8), spares 1.46% (at least
+1.40) within 180.8 um of every flop (at most 200). Still listed in
+`signoff/pending`: the latency and skew targets of release 1.1 and the
+flow's rule of no overflow.
 
 ### Release 1.3
 
-Release 1.3 is the design at commit `ea146d5`; the commits after it
-change only CI, documents and records. Its sign-off is run 016
-(`runs/016_release_1_3.rst`):
-
-- `make signoff THREADS=8 FILL_JOBS=4 SIGNOFF_ARGS="-j 10 --record"` on a
-  clean checkout of `ea146d5`: SIGNOFF PASS, 31 checks passed, every
-  own check, simulation and proof passed, exit 0, 79 minutes.
-- `signoff run signoff/spello.toml --release -j 10` on the same build:
-  SIGNOFF PASS, 32 checks passed (the record's 19 of 19 items
-  among them), release mode, exit 0, 62 minutes.
-
-Against release 1.2 it mends three faults of the RTL and is laid out anew:
-release 1.2's change was made of spare cells, and the three fixes, which
-add four registers in three units and rework a burst counter and a register
-slice, are synthesized with the rest. The outline is release 1.1's; the
-pins, the clock trees and the placement are new. Met: setup +0.534 ns
-(at least +0.150), hold +0.063 ns, clock power 22.77 mW (at most 22.8),
-spares 1.47% (at least 1.40) within 189.4 um of every flop (at most 200).
-Missed and listed in `signoff/pending`: power 132.5 mW (at most 131.0),
-register latency 2.626 ns and skew 0.278 ns, as in release 1.1, and
-global-route overflow on 40 edges.
+Release 1.3 is the design at commit `ea146d5`, signed off by run 016
+(`runs/016_release_1_3.rst`): SIGNOFF PASS (31 checks) and the release run
+SIGNOFF PASS (32 checks). It mended three faults of release 1.2's RTL and
+was laid out anew on release 1.1's outline, with power 132.5 mW, register
+latency 2.626 ns, skew 0.278 ns and global-route overflow on 40 edges.
 
 ### Release 1.2
 
@@ -256,6 +276,7 @@ make signoff     # everything above: own checks and simulations, BIST on the fin
 make integrator  # the hand-off views read in as the chip integrator would
 make bist-sim    # memory BIST of all 24 macros on the final netlist (bist-faults: planted faults)
 make clock-report # buffers, levels, latency and skew of each clock tree
+make clock-balance # the routed clk tree balanced on its extraction (build/spello/5_clock.odb)
 make equiv       # equivalence proof of EQUIV_NETLIST (the placed netlist by default)
 make picture     # placed and routed pictures (build/spello/*.png)
 ```
