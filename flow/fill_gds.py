@@ -9,13 +9,13 @@ import klayout.db as db
 
 # Layer, fill shapes from the largest down, space between fill shapes and
 # space to other shapes, all in um. The kit asks 0.42 um from a fill shape
-# to other metal, and a fill shape's bounding box may be at most 5 um on
-# either side (10 um on the top metals, with 3 um of space). Metal2 and
-# Metal3 carry the most routing, so they also take narrow strips along their
-# routing direction, which fit between the routes.
+# to other metal and between fill shapes, and a fill shape on Metal1 to
+# Metal5 from 1 um to 5 um wide (5 um to 10 um on the top metals, with 3 um
+# of space), as its extra rules (MnFil.a1, MnFil.b) and main rules (MnFil.a2,
+# MnFil.c) state.
 FILL = [
-    ("Metal2", 10, [(5.0, 5.0), (2.0, 2.0), (1.0, 1.0), (0.5, 2.0), (0.3, 1.5), (0.3, 0.8)], 0.3, 0.43),
-    ("Metal3", 30, [(5.0, 5.0), (2.0, 2.0), (1.0, 1.0), (2.0, 0.5), (1.5, 0.3), (0.8, 0.3)], 0.45, 0.43),
+    ("Metal2", 10, [(5.0, 5.0), (2.0, 2.0), (1.0, 5.0), (1.0, 2.0), (1.0, 1.0)], 0.45, 0.43),
+    ("Metal3", 30, [(5.0, 5.0), (2.0, 2.0), (5.0, 1.0), (2.0, 1.0), (1.0, 1.0)], 0.45, 0.43),
     ("Metal4", 50, [(5.0, 5.0), (2.0, 2.0), (1.0, 1.0)], 0.6, 0.5),
     ("Metal5", 67, [(5.0, 5.0), (2.0, 2.0), (1.0, 1.0)], 0.6, 0.5),
     ("TopMetal1", 126, [(10.0, 5.0)], 3.0, 3.5),
@@ -25,6 +25,12 @@ FILL = [
 # than one fill shape with its space, so there each free polygon gets a
 # fill pattern aligned to its own corner rather than to the tile's grid.
 ALIGNED_TO_POLYGON = ("TopMetal1", "TopMetal2")
+# Metal2 and Metal3 carry the most routing, and with no fill shape narrower
+# than 1 um they fall short of the global density of 35% on the tile's grid
+# alone. There the grid's leftover takes further patterns, each aligned to
+# the gaps it fills, and strips 1 um wide along the routing direction.
+OFF_GRID = ("Metal2", "Metal3")
+OFF_GRID_NUMBERS = {number for name, number, *_ in FILL if name in OFF_GRID}
 DRAWN_DATATYPES = (0, 2)
 FILL_DATATYPE = 22
 
@@ -59,16 +65,29 @@ def tile_fill(job):
         cell.shapes(scratch.layer(1, 0)).insert(shape)
         target = scratch.create_cell(f"target_{size_index}")
         footprint = shape.enlarged(db.Vector(half, half))
-        origin = None if aligned else db.Point(tile.left + half, tile.bottom + half)
-        target.fill_region(free, cell.cell_index(), footprint, origin)
-        used = db.Region()
+        if aligned:
+            target.fill_region(free, cell.cell_index(), footprint, None)
+        else:
+            target.fill_region(free, cell.cell_index(), footprint, db.Point(tile.left + half, tile.bottom + half))
+            rest = free - placed(target).sized(half)
+            if number in OFF_GRID_NUMBERS and not rest.is_empty():
+                target.fill_region_multi(rest, cell.cell_index(), footprint, db.Vector(footprint.width(), 0),
+                                         db.Vector(0, footprint.height()), db.Vector(0, 0), None, db.Box())
+        used = placed(target)
         for instance in target.each_inst():
             array = instance.cell_inst
             arrays.append((size_index, array.trans.disp.x, array.trans.disp.y, array.a.x, array.a.y,
                            array.b.x, array.b.y, max(1, array.na), max(1, array.nb)))
-            used.insert(instance.bbox())
         free -= used.sized(half)
     return arrays
+
+
+def placed(target):
+    """The fill shapes placed in target so far, each array by its extent."""
+    used = db.Region()
+    for instance in target.each_inst():
+        used.insert(instance.bbox())
+    return used
 
 
 def main():

@@ -6,8 +6,11 @@
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 
+# The kit's extra rules hold the fill rules (minimum width and space of
+# the metal fill), which the main rules do not; they run on every sign-off
+# but the release run, which leaves them out on a design of this size.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # MODES
 [[mode]]
