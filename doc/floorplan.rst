@@ -936,19 +936,27 @@ from the kit's cell and SRAM GDS files. Pins land on datatype 2 and their
 labels on datatype 25, as the map gives them. ``flow/fill_gds.py`` then adds
 metal fill to the GDS alone, in tiles of 200 um on 4 processes. Each tile
 takes the largest fill shapes that fit first and smaller ones in what is
-left, no shape over 5 um on a side below the top metals (the kit's filler
-rule bounds the box, and 5 x 20 um strips broke it in run 004). On the top
-metals each free gap gets a fill pattern aligned to its own corner, because
-the gaps between the 40 um grid's straps are barely wider than one shape
-with its space, and a tile-aligned pattern missed them (TopMetal1 at 13.2%
-in run 005). Fill keeps 0.43 to 0.5 um from other metal on Metal2 to Metal5
-(0.42 um is the rule) and 3.5 um on the top metals (3 um). The chip grid's
-TopMetal2 straps cross the block at the rows of the supply taps, so a band
-of 15 um each side of those rows takes no TopMetal2 fill. Activ and GatPoly
-need no fill, since the decap and fill cells already bring them above the
-rules.
+left. The kit's rules bound every fill shape below the top metals to 1 um
+to 5 um on a side (MnFil.a1 among the extra rules, MnFil.a2 among the main
+ones; 5 x 20 um strips broke the second in run 004), and ask 0.42 um
+between fill shapes (MnFil.b) and from fill to other metal (MnFil.c). Fill
+keeps 0.45 um between its shapes on Metal2 and Metal3 and 0.6 um on Metal4
+and Metal5, and 0.43 to 0.5 um from other metal. On Metal2 and Metal3,
+which carry most of the routing, a fill pattern on the tile's grid leaves
+the gaps between routes that are off the grid, so what it leaves takes
+further patterns, each aligned to the gaps it fills, and 1 um strips along
+the routing direction (1 x 5 and 1 x 2 um on Metal2, 5 x 1 and 2 x 1 um on
+Metal3) come before the 1 um squares. On the top metals each free gap gets
+a fill pattern aligned to its own corner, because the gaps between the
+40 um grid's straps are barely wider than one shape with its space, and a
+tile-aligned pattern missed them (TopMetal1 at 13.2% in run 005); there
+fill is 10 x 5 um (TopMetal1) or 5 x 10 um (TopMetal2), 3 um apart and
+3.5 um from other metal (3 um is the rule). The chip grid's TopMetal2
+straps cross the block at the rows of the supply taps, so a band of 15 um
+each side of those rows takes no TopMetal2 fill. Activ and GatPoly need no
+fill, since the decap and fill cells already bring them above the rules.
 
-.. list-table:: Densities of 6_final.gds in run 004 (window: 800 x 800 um, step 400 um)
+.. list-table:: Densities of 6_final.gds in run 018 (``scripts/check_density.py``; window: 800 x 800 um, step 400 um)
    :header-rows: 1
 
    * - Layer
@@ -957,55 +965,57 @@ rules.
      - Window max
      - Rule (global, window)
    * - Activ
-     - 36.4%
      - 35.2%
-     - 40.0%
+     - 33.3%
+     - 39.6%
      - 35 to 55%, 25 to 65%
    * - GatPoly
-     - 21.3%
+     - 20.4%
      - -
      - -
      - at least 15%
    * - Metal1
-     - 37.8%
-     - 36.3%
-     - 41.1%
+     - 37.0%
+     - 34.6%
+     - 40.5%
      - 35 to 60%, 25 to 75%
    * - Metal2
-     - 36.8%
+     - 37.5%
      - 33.5%
-     - 41.8%
+     - 41.0%
      - 35 to 60%, 25 to 75%
    * - Metal3
-     - 36.9%
-     - 32.5%
-     - 41.3%
+     - 40.6%
+     - 36.7%
+     - 43.8%
      - 35 to 60%, 25 to 75%
    * - Metal4
-     - 44.6%
-     - 36.1%
-     - 49.8%
+     - 43.6%
+     - 34.7%
+     - 49.5%
      - 35 to 60%, 25 to 75%
    * - Metal5
-     - 43.3%
-     - 36.6%
-     - 49.6%
+     - 47.7%
+     - 42.2%
+     - 51.0%
      - 35 to 60%, 25 to 75%
    * - TopMetal1
-     - 35.1%
+     - 46.0%
      - -
      - -
      - 25 to 70%
    * - TopMetal2
-     - 41.3%
+     - 43.0%
      - -
      - -
      - 25 to 70%
 
 Metal2 is the tightest layer, because it carries most of the routing in
-the logic bands, where its density stays near 30% even with the narrow
-strips. It passed the global rule only once the space between fill shapes
-was cut from 0.45 to 0.3 um.
+the logic bands. On the same routed layout, fill on the tile's grid alone,
+with the same shapes and spaces, gave Metal2 31.7% and Metal3 34.9% of
+global density, below the rule's 35%; the further patterns bring them to
+37.5% and 40.6%. Activ's global density of 35.2% comes from the cells and
+takes no fill.
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -107,6 +107,18 @@ regions, but the floorplan places them anew with each layout, so release
 1.3's pin places differ from release 1.1's (the pin table is in
 ``doc/generated/pins.rst``). Their state is in the README.
 
+The GDS holds its own metal fill on Metal2 to TopMetal2 (datatype 22), in
+the block's top cell, within the kit's main and extra fill rules: shapes 1
+to 5 um wide on Metal2 to Metal5, 0.45 to 0.6 um apart and 0.43 to 0.5 um
+from other metal, and 10 x 5 um or 5 x 10 um on the top metals. On run 018's
+GDS the fill stays at least 0.225 um inside the outline on Metal2 and
+Metal3, 0.44 um on Metal4 and Metal5 and 1.5 um on the top metals, so
+chip metal less than 0.195 um outside the outline on Metal2 and Metal3 would come
+closer to the block's fill than the kit's 0.42 um (MnFil.c). The chip's own
+fill is to keep out of the block's outline, and a band of 15 um each side
+of the rows of the supply taps takes no TopMetal2 fill, for the chip
+grid's straps.
+
 The timing models are written from the routed design with its extracted
 parasitics, one corner a session (slow, typical, fast). The SPEF files come
 from the extraction that sign-off and the flow's routed timing use: the via

@@ -189,3 +189,13 @@ otherwise.
      - 0 router violations, 0 kit DRC markers
      - die 6.956
      - 017_release_1_4.rst
+   * - 018
+     - ``f9e1078`` (RTL ``4f5d3cc`` with ``eco/rtl.patch`` of ``6d35464``; release 1.5)
+     - release 1.4's layout with the metal fill redone within the kit's extra fill rules, and sign-off's DRC with the kit's extra rules; ``make signoff`` from a clean checkout SIGNOFF PASS (31 checks), every own check passes, exit 0; release run on its build SIGNOFF PASS (32 checks, record 19 of 19); release 1.5
+     - sign-off +0.480 (final DEF and netlist those of run 017)
+     - 0
+     - sign-off +0.042
+     - 3 edges (Metal1 1, Metal3 2), at the AXI channel's corners
+     - 0 router violations, 0 kit DRC markers (main, extra and density rules)
+     - die 6.956
+     - 018_release_1_5.rst

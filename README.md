@@ -8,73 +8,83 @@ sends a 192 x 48 rectified plate on a 64-bit valid/ready stream. It is one
 flat block, `spello`, in IHP SG13G2 at 130 MHz at the slow corner, with 24
 SRAM macros.
 
-This is **release 1.4**: release 1.3's RTL with two more fixes, laid out
-anew. A BIST start that reaches `clk` while a frame's list is being handed
-to the candidate path is now refused, and a capture of the BIST result as
-`rst_n` clears it reads the whole result or the cleared word. The layout
-balances the `clk` tree again on its routes and meets release 1.2's power
-target. It is **signed off** by run 017: one `make signoff` from a clean
-checkout of `1a4d73e` gave **SIGNOFF PASS** (31 checks) with every
-own check passing, exit 0, and the release run on that build gives SIGNOFF PASS (32 checks, record 19 of 19). The hand-off views come from
-sign-off's extraction. Setup slack is +0.480 ns and power 130.4 mW. Two
-clock targets of release 1.1 (register latency 2.599 ns against 2.2,
-register skew 0.257 ns against 0.200) and the flow's rule of no
-global-route overflow (3 edges) are missed and listed in `signoff/pending`.
-RTL freeze is declared at `4f5d3cc`, and the RTL changes since are the
-patches in `eco/`.
+This is **release 1.5**: release 1.4's RTL and layout with the metal fill
+of its GDS redone, so that every fill shape keeps the kit's extra fill
+rules (at least 1 um wide, 0.42 um apart), and sign-off's DRC now runs the
+kit's extra rules. Release 1.4 mended two RTL faults: a BIST start that
+reaches `clk` while a frame's list is being handed to the candidate path is
+refused, and a capture of the BIST result as `rst_n` clears it reads the
+whole result or the cleared word. It is **signed off** by run 018: one
+`make signoff` from a clean checkout of `f9e1078` gave **SIGNOFF PASS** (31
+checks, the kit's main and extra DRC rules among them) with every own check
+passing, exit 0, and the release run on that build gives SIGNOFF PASS (32
+checks, record 19 of 19). The hand-off views come from sign-off's
+extraction. Setup slack is +0.480 ns and power 130.4 mW. Two clock targets
+of release 1.1 (register latency 2.599 ns against 2.2, register skew
+0.257 ns against 0.200) and the flow's rule of no global-route overflow
+(3 edges) are missed and listed in `signoff/pending`. RTL freeze is
+declared at `4f5d3cc`, and the RTL changes since are the patches in `eco/`.
 
 ![Routed design, Metal4 and Metal5 signal routes, run 017](runs/017_routed.png)
 
 ## Targets and results
 
-The figures are from run 017: `make signoff` from a clean checkout of
-`1a4d73e` and the release run on its build (`runs/017_release_1_4.rst`), whose final DEF is
-byte for byte that of the trial build the layout was chosen on. Run records
+The figures are from run 018: `make signoff` from a clean checkout of
+`f9e1078` and the release run on its build (`runs/018_release_1_5.rst`).
+Its final DEF and netlist are byte for byte those of run 017
+(`runs/017_release_1_4.rst`), whose routed picture is above. Run records
 are in `runs/`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS from one clean `make signoff`; the release run passes on its build | SIGNOFF PASS (31 checks), `make signoff` exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | run 017 |
+| Sign-off verdict | SIGNOFF PASS from one clean `make signoff`; the release run passes on its build | SIGNOFF PASS (31 checks), `make signoff` exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | run 018 |
 | Release 1.4's fixes | each new bench check fails on release 1.3's RTL and passes on the patched RTL | `bist` and `reset_core` fail on release 1.3's RTL, all 12 runs pass on release 1.4's | `f411616` |
-| Core clock, slow corner | 7.692 ns; setup at least +0.150 ns, func and mbist | sign-off setup slack +0.480 ns in func and mbist (release 1.3: +0.534) | run 017 |
-| Hold, fast corner | positive | +0.042 ns (release 1.3: +0.063) | run 017 |
-| Power (workload, typical) | at most 131.0 mW | 130.4 mW (clock 20.7, macros 40.6, leakage 0.12); release 1.3 gave 132.5 | run 017 |
-| Equivalence | final netlist equal to the patched RTL | sign-off equiv and rtl pass; the equivalence checker (see `tools/`) proves it, 6,018 of 6,018 compare points | run 017 |
-| Gate-level simulation | every run of the patched bench; BIST of 24 macros and 5 planted faults; scan shift on 16 chains | 24 of 24 items (synthesized and final netlists); 24 of 24 macros, 5 of 5 faults alone; 16 of 16 chains | run 017 |
-| Hand-off views | models from sign-off's extraction; read-in at three corners | pass at slow, typical and fast; model within 34.8, 20.2 and 14.8 ps of the block (tolerance 40); outline kept from release 1.1 | run 017 |
-| Scan shift clock | 50 ns | sign-off setup slack +21.6 ns | run 017 |
-| `clk` register skew | at most 0.200 ns; no worse than release 1.3's 0.278 | **0.257 ns** by the clock report on the ECO stage's SPEF; listed in `signoff/pending` | run 017 |
-| `clk` register latency | at most 2.2 ns; no worse than release 1.2's 2.621 | **2.599 ns** latest by the clock report on the ECO stage's SPEF; listed in `signoff/pending` | run 017 |
-| Clock network power | at most 22.8 mW | 20.68 mW (22.77 in release 1.3, 20.88 in release 1.1) | run 017 |
-| Candidate cycles (workload) | at most 12,800 (specification, 12 lanes) | 12,154 | sign-off bench, run 017 |
-| Pixel stall cycles (workload) | 0 | 0 | sign-off bench, run 017 |
-| Outline | die at most 6,960,000 um2 (specification, at RTL freeze), about 1.6:1 | 6,956,317 um2 (3,327.84 x 2,090.34 um, release 1.1's), 1.59:1 | run 017 |
-| Utilization | 62% | 62.0% at the floorplan | run 017 |
-| Cells | planned about 87,000 at 12 lanes (an estimate; the requirements' 105,000 and 22 macros are at 10 lanes), ceiling 210,000 | 87,040 synthesized (sign-off's count), 24 macros | run 017 |
-| Global route | no overflow; no more than release 1.2's 4 edges | **3 edges** after the clock trees (Metal1 1, Metal3 2), at the corners of WB1 and WB2 by the AXI channel; listed in `signoff/pending` | run 017 |
-| Routing, antennas | no violation | 0 router violations, 0 unrouted nets, 0 antenna violations; sign-off routing and antenna pass | run 017 |
-| Read-data registers | at their DOUT pins, within 30 um | 1,088, farthest 11.3 um | floorplan check, run 017 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | sign-off electrical passes (28 of 28) | run 017 |
-| Clock slew and port skew | sign-off limits | sign-off clocks passes (27 of 27) | run 017 |
-| Spares | at least 1.40% of the cell area, every flop within 200 um of a group | 1.46%, farthest flop 180.8 um; 111 groups, none taken | run 017 |
-| Decap | at least 60% of empty sites | 91.7% | run 017 |
-| Fill | density rules on every layer | every layer in range (own check), sign-off DRC passes | run 017 |
-| NWell gap at the SRAMs | 1.8 um (NW.b1) | passes (own check); sign-off DRC no marker | run 017 |
-| Static IR drop | 1.6% at the workload's power | 0.66% (7.9 mV) | run 017 |
-| Supply current density | 70% of the DC limit at 1.25 times the workload's current | passes on every layer and via: Metal1 0.87 of the allowed density, Metal5 0.91, TopVia1 0.67, TopMetal1 0.49 (own check) | run 017 |
-| Coverage | 90% of lines and branches, patched RTL and bench | 98.7% of lines, 97.5% of branches | run 017 |
-| Mutants | 26 of 30, 14 of 20 in control, patched RTL and bench | 27 of 30, 20 of 20 in control | run 017 |
-| LVS | no waiver | pass (14 of 14 items) | run 017 |
-| DRC | no waiver | pass, 0 markers (the kit's extra rules not run, the SRAMs black boxes) | run 017 |
+| Core clock, slow corner | 7.692 ns; setup at least +0.150 ns, func and mbist | sign-off setup slack +0.480 ns in func and mbist (release 1.3: +0.534) | run 018 |
+| Hold, fast corner | positive | +0.042 ns (release 1.3: +0.063) | run 018 |
+| Power (workload, typical) | at most 131.0 mW | 130.4 mW (clock 20.7, macros 40.6, leakage 0.12); release 1.3 gave 132.5 | run 018 |
+| Equivalence | final netlist equal to the patched RTL | sign-off equiv and rtl pass; the equivalence checker (see `tools/`) proves it, 6,018 of 6,018 compare points | run 018 |
+| Gate-level simulation | every run of the patched bench; BIST of 24 macros and 5 planted faults; scan shift on 16 chains | 24 of 24 items (synthesized and final netlists); 24 of 24 macros, 5 of 5 faults alone; 16 of 16 chains | run 018 |
+| Hand-off views | models from sign-off's extraction; read-in at three corners | pass at slow, typical and fast; model within 34.8, 20.2 and 14.8 ps of the block (tolerance 40); outline kept from release 1.1 | run 018 |
+| Scan shift clock | 50 ns | sign-off setup slack +21.6 ns | run 018 |
+| `clk` register skew | at most 0.200 ns; no worse than release 1.3's 0.278 | **0.257 ns** by the clock report on the ECO stage's SPEF; listed in `signoff/pending` | run 018 |
+| `clk` register latency | at most 2.2 ns; no worse than release 1.2's 2.621 | **2.599 ns** latest by the clock report on the ECO stage's SPEF; listed in `signoff/pending` | run 018 |
+| Clock network power | at most 22.8 mW | 20.68 mW (22.77 in release 1.3, 20.88 in release 1.1) | run 018 |
+| Candidate cycles (workload) | at most 12,800 (specification, 12 lanes) | 12,154 | sign-off bench, run 018 |
+| Pixel stall cycles (workload) | 0 | 0 | sign-off bench, run 018 |
+| Outline | die at most 6,960,000 um2 (specification, at RTL freeze), about 1.6:1 | 6,956,317 um2 (3,327.84 x 2,090.34 um, release 1.1's), 1.59:1 | run 018 |
+| Utilization | 62% | 62.0% at the floorplan | run 018 |
+| Cells | planned about 87,000 at 12 lanes (an estimate; the requirements' 105,000 and 22 macros are at 10 lanes), ceiling 210,000 | 87,040 synthesized (sign-off's count), 24 macros | run 018 |
+| Global route | no overflow; no more than release 1.2's 4 edges | **3 edges** after the clock trees (Metal1 1, Metal3 2), at the corners of WB1 and WB2 by the AXI channel; listed in `signoff/pending` | run 018 |
+| Routing, antennas | no violation | 0 router violations, 0 unrouted nets, 0 antenna violations; sign-off routing and antenna pass | run 018 |
+| Read-data registers | at their DOUT pins, within 30 um | 1,088, farthest 11.3 um | floorplan check, run 018 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | sign-off electrical passes (28 of 28) | run 018 |
+| Clock slew and port skew | sign-off limits | sign-off clocks passes (27 of 27) | run 018 |
+| Spares | at least 1.40% of the cell area, every flop within 200 um of a group | 1.46%, farthest flop 180.8 um; 111 groups, none taken | run 018 |
+| Decap | at least 60% of empty sites | 91.7% | run 018 |
+| Fill | density rules on every layer; the kit's fill rules (at least 1 um wide, 0.42 um apart) | every layer in range (own check; Metal2 37.5%, the lowest global figure of a metal); sign-off DRC, the kit's extra rules among them, no marker | run 018 |
+| NWell gap at the SRAMs | 1.8 um (NW.b1) | passes (own check); sign-off DRC no marker | run 018 |
+| Static IR drop | 1.6% at the workload's power | 0.66% (7.9 mV) | run 018 |
+| Supply current density | 70% of the DC limit at 1.25 times the workload's current | passes on every layer and via: Metal1 0.87 of the allowed density, Metal5 0.91, TopVia1 0.67, TopMetal1 0.49 (own check) | run 018 |
+| Coverage | 90% of lines and branches, patched RTL and bench | 98.7% of lines, 97.5% of branches | run 018 |
+| Mutants | 26 of 30, 14 of 20 in control, patched RTL and bench | 27 of 30, 20 of 20 in control | run 018 |
+| LVS | no waiver | pass (14 of 14 items) | run 018 |
+| DRC | no waiver; the kit's main, extra and density rules | pass, 0 markers (main, extra and density rules; the release run leaves the extra rules out; the SRAMs black boxes) | run 018 |
 
 ## Status
 
-Release 1.4 is signed off (run 017: one `make signoff` from a clean
-checkout of `1a4d73e`, SIGNOFF PASS, every own check passing, exit
+Release 1.5 is signed off (run 018: one `make signoff` from a clean
+checkout of `f9e1078`, SIGNOFF PASS, every own check passing, exit
 0; release run SIGNOFF PASS (32 checks, record 19 of 19)).
 
 Closed:
 
+- Release 1.5's fill: no fill shape under 1 um wide and 0.45 um between
+  fill shapes on Metal2 and Metal3, where release 1.4's narrow strips and
+  0.3 um spaces broke the kit's extra rules MnFil.a1 and MnFil.b. Metal2
+  and Metal3 reach their global density with further fill patterns aligned
+  to the gaps between routes (37.5% and 40.6%, rule 35%). `make signoff`
+  runs the kit's extra rules on the whole GDS (`decks.extra_rules = true`),
+  and in run 018 they found no marker.
 - Release 1.4's fixes: a frame stays in the frame path until its list has
   been handed to the candidate path (`list_pending` from the labeler's
   `frame_done` to the handover), so a BIST start in those cycles is
@@ -120,8 +130,8 @@ Closed:
   router violation or a negative slack after the ECO stage that
   `signoff/pending` does not list; the equivalence checker then proves the
   final netlist equal to the patched RTL. A clean-clone rehearsal of
-  `1a4d73e` (`.ci/run`, empty HOME) passed in 991 s with the flow and the
-  test command side by side, on a machine shared with run 017's sign-off.
+  `f9e1078` (`.ci/run`, empty HOME) passed in 933 s with the flow and the
+  test command side by side, on a machine shared with run 018's sign-off.
 
 Open (standing in `signoff/pending`):
 
@@ -165,8 +175,11 @@ Noted and left as they are:
   examined.
 - The pins lie in release 1.1's edge regions on release 1.1's outline, but
   at other places along them (`doc/generated/pins.rst`).
-- The kit's extra DRC rules are not run (sign-off turns them off above
-  10,000 cells), and the SRAMs are black boxes in DRC and LVS.
+- The release run leaves the kit's extra DRC rules out (sign-off's rule for
+  a release of over 10,000 cells); `make signoff` runs them. The SRAMs are
+  black boxes in DRC and LVS.
+- The metal fill is not in the extraction that timing, power and the views
+  read.
 - The top-level bench's `reset_all` run failed with `+seed=2
   +verilator+seed+2` from a random start in releases 1.1 and 1.2 (`reg_irq`
   high 0.5 ns after `reg_rst_n` falls); it was not run on releases 1.3 and
@@ -192,6 +205,15 @@ because the layout repeats exactly only at the same count.
 | 1.2 | `ae57230` (RTL `4f5d3cc` with `eco/rtl.patch` of `76b80b1`) | run 015: `make signoff` of a clean checkout (both configurations), then `signoff run signoff/spello_eco.toml --release` on its build | release 1.1's configuration SIGNOFF PASS (31 checks), ECO configuration SIGNOFF PASS (32 checks), exit 0; release run SIGNOFF PASS (33 checks, record 19 of 19) | plate-sent status bit and interrupt enable as a metal-only ECO of release 1.1's layout |
 | 1.3 | `ea146d5` (RTL `4f5d3cc` with `eco/rtl.patch` of `8d9eddb`) | run 016: `make signoff` of a clean checkout, then `signoff run --release` on its build | SIGNOFF PASS (31 checks), exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | three RTL fixes (frame start, bursts after an error beat, BIST capture word), laid out anew on release 1.1's outline |
 | 1.4 | `1a4d73e` (RTL `4f5d3cc` with `eco/rtl.patch` of `6d35464`) | run 017: `make signoff` of a clean checkout, then `signoff run --release` on its build | SIGNOFF PASS (31 checks), exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | two RTL fixes (BIST start at a list's handover, BIST capture at `rst_n`), laid out anew with 150 um leaf clusters, macro clock buffers at their taps and the `clk` tree balanced on its routes |
+| 1.5 | `f9e1078` (RTL `4f5d3cc` with `eco/rtl.patch` of `6d35464`) | run 018: `make signoff` of a clean checkout, then `signoff run --release` on its build | SIGNOFF PASS (31 checks, the kit's extra DRC rules among them), exit 0; release run SIGNOFF PASS (32 checks, record 19 of 19) | release 1.4's layout with the metal fill redone within the kit's extra fill rules |
+
+The fill of releases 1.0 to 1.4 (the same table of shapes in
+`flow/fill_gds.py` at each design commit) draws Metal2 and Metal3 fill
+shapes 0.3 and 0.5 um wide, and Metal2 fill shapes 0.3 um apart, against the
+kit's extra rules MnFil.a1 and MnFil.b, which their sign-offs did not run.
+Release 1.4's fill was checked against those rules and breaks them
+(`runs/018_release_1_5.rst`); the GDS files of releases 1.0 to 1.3 were not
+checked again. Only release 1.5's GDS is fit to hand off.
 
 Releases 1.0 and 1.1 stay buildable from their commits by the same recipe,
 and release 1.2 from `ae57230` to `2e33f78`, whose make rules build release
@@ -201,12 +223,35 @@ and release 1.2 from `ae57230` to `2e33f78`, whose make rules build release
 `scripts/route_diff.py`) and its configuration (`signoff/spello_eco.toml`)
 stay in the tree, outside the build and CI; they run at `2e33f78`.
 Release 1.3 is built by `ea146d5`, and from `d61886e` on `make` builds
-release 1.4's layout, with the clock balance stage.
+release 1.4's layout, with the clock balance stage. Release 1.4's GDS, with
+its earlier fill, is built by `1a4d73e`; from `f9e1078` on `make` builds
+release 1.5's.
+
+### Release 1.5
+
+Release 1.5 is the design at commit `f9e1078`; the commits after it change
+only documents and records. Its sign-off is run 018
+(`runs/018_release_1_5.rst`):
+
+- `make signoff THREADS=8 FILL_JOBS=4 SIGNOFF_ARGS="-j 10 --record"` on a
+  clean checkout of `f9e1078`: SIGNOFF PASS, 31 checks passed, the kit's
+  main and extra DRC rules and its density rules with no marker, every own
+  check, simulation and proof passed, exit 0, 112 minutes.
+- `signoff run signoff/spello.toml --release -j 10` on the same build:
+  SIGNOFF PASS, 32 checks passed (the record's 19 of 19 items among
+  them), release mode, exit 0, 53 minutes.
+
+Against release 1.4 only the GDS's metal fill changes. Release 1.4's fill
+took strips 0.3 and 0.5 um wide on Metal2 and Metal3 and kept Metal2's fill
+shapes 0.3 um apart, against the kit's extra rules MnFil.a1 (at least 1 um)
+and MnFil.b (at least 0.42 um); the configuration had left the extra rules
+out of sign-off, which passed on the main rules alone. The routed DEF, the
+final netlist and the views are release 1.4's, byte for byte, and so are
+every timing, power and clock figure.
 
 ### Release 1.4
 
-Release 1.4 is the design at commit `1a4d73e`; the commits after it change
-only documents and records. Its sign-off is run 017
+Release 1.4 is the design at commit `1a4d73e`. Its sign-off is run 017
 (`runs/017_release_1_4.rst`):
 
 - `make signoff THREADS=8 FILL_JOBS=4 SIGNOFF_ARGS="-j 10 --record"` on a
